@@ -1,0 +1,400 @@
+Huallaga-REG design plan
+========================
+
+Huallaga-REG registers the rows of one line-scan camera against a golden
+reference image held in a rolling stripe of eight SRAM banks. For every scan
+pixel it emits the reference pixel that lines up with it, resampled at the
+measured shift, and for every 32-pixel segment it emits the measured shift.
+The block runs on one core clock ``clk`` of 135 MHz (7.407 ns) and a
+register clock ``reg_clk`` of 50 MHz. The chip carries four instances.
+
+This document is the specification. Port-level behaviour, the register map
+and the outcome of colliding requests are in the interface specification
+(``doc/interface.rst``). All numbers below are exact unless marked as an
+estimate.
+
+Parameters and units
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``W``
+     - 9 (odd, 7 to 13)
+     - horizontal search positions, a parameter of the top
+   * - ``H``
+     - ``(W-1)/2``
+     - search half-width in pixels (4 at W = 9)
+   * - ``NW``
+     - ``(W+45)/8`` rounded down
+     - 64-bit words fetched per window row (6 for W of 7 or 9, 7 for 11 or 13)
+   * - ``L``
+     - 44
+     - cycles from a beat's sampling edge to the edge at which its aligned word is sampled
+   * - row
+     - 2,048 pixels
+     - 512 beats of four pixels, 256 reference words of eight pixels
+   * - segment
+     - 32 pixels
+     - eight beats, four reference words; 64 segments per row
+
+Pixels are unsigned 8-bit values. Within a beat or a word the lowest pixel
+is in the lowest byte. Pixel ``x`` of a row is beat ``x / 4``, byte ``x mod 4``
+on the camera side and word ``x / 8``, byte ``x mod 8`` on the reference side.
+
+Positions and drifts are signed two's-complement fixed point with four
+fraction bits (``Q.4``), so one unit is 1/16 pixel or 1/16 row. Variances are
+unsigned with four fraction bits (pixel squared). All arithmetic below is on
+these integers. ``>>>`` is an arithmetic shift right (rounds towards minus
+infinity), ``sat`` clamps to the range of the destination field.
+
+.. list-table:: State fields of one segment
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Format and range
+   * - ``pos_x``
+     - 12
+     - signed Q8.4, -128 to +127.9375 pixels (scan pixel ``x`` lines up with reference pixel ``x + pos_x``)
+   * - ``drift_x``
+     - 8
+     - signed Q4.4, -8 to +7.9375 pixels per row
+   * - ``var_x``
+     - 7
+     - unsigned Q3.4, 0 to 7.9375
+   * - ``pos_y``
+     - 12
+     - signed Q8.4, -128 to +127.9375 rows (scan row ``k`` lines up with reference row ``k + pos_y``)
+   * - ``drift_y``
+     - 6
+     - signed Q2.4, -2 to +1.9375 rows per row
+   * - ``var_y``
+     - 7
+     - unsigned Q3.4
+   * - ``low_count``
+     - 3
+     - consecutive rows of low confidence, saturating at 7
+   * - ``confident``
+     - 1
+     - the last update had a confident measurement
+
+The field-store data word packs these fields from bit 0 upwards in the order
+of the table (``pos_x`` in bits 11:0, ``confident`` in bit 55); bit 56 is zero.
+
+Normal operation
+----------------
+
+A press run starts with a run-start register command. It flushes the
+reference stripe, restarts the fill's row count at the next reference word
+that carries ``ref_sof`` and makes the next camera row the run's first row
+(row ``k = 0``), whose predictions come from the initial-state registers.
+The camera's first row carries ``cam_sof``.
+
+For each processed camera row ``k`` and each segment ``s`` the block:
+
+1. predicts the segment's position from its state in row ``k-1`` (the
+   *row-above state*): ``pred = sat(pos + drift)`` per axis;
+2. centres the search on the rounded prediction, column
+   ``h = (pred_x + 8) >>> 4`` and row offset ``v = (pred_y + 8) >>> 4``, so
+   the centre reference row is ``r = k + v``;
+3. fetches a window of ``NW`` words from each of rows ``r-1``, ``r`` and ``r+1``;
+4. scores ``3 x W`` candidate shifts by the sum of absolute differences (SAD)
+   over the segment's 32 pixels;
+5. finds the minimum, fits a parabola on each axis and derives a confidence;
+6. updates the state with a two-axis Kalman step whose prior blends the
+   prediction with the new state of the left neighbour;
+7. writes the new state back to the field store, protected by a (64,57)
+   SEC-DED code;
+8. resamples the reference bilinearly at the piecewise-linear shift and
+   emits each scan beat beside its four aligned reference pixels, ``L``
+   cycles after the beat arrived, and one segment word per segment.
+
+The pipeline never stalls. Every unit keeps pace with the camera, which
+delivers a row of 512 beats on consecutive cycles and then a gap of at
+least 32 cycles.
+
+Search window
+-------------
+
+The window of segment ``s`` starts at reference pixel
+``p0 = 32 s + h - H``. Its first word is ``w0 = p0 >>> 3`` and its alignment
+is ``a = p0 - 8 w0`` (0 to 7). The fetch reads words ``w0`` to
+``w0 + NW - 1`` of each of the three rows. A word index outside 0 to 255
+reads as zero. Local pixel ``i`` of a window row is reference pixel
+``8 w0 + i``.
+
+Candidate ``(dy, dx)`` with ``dy`` in -1, 0, +1 and ``dx`` in ``-H`` to ``+H``
+compares scan pixel ``x = 32 s + u`` (``u`` = 0 to 31) with reference pixel
+``x + h + dx`` of row ``r + dy``, which is local pixel ``a + u + dx + H`` of
+window row ``dy + 1``:
+
+``SAD(dy, dx) = sum over u of |scan(32 s + u) - window(dy+1, a + u + dx + H)|``
+
+A SAD is at most 8,160 (13 bits). Candidate index ``c = (dy + 1) W + dx + H``
+orders the candidates row by row from the top-left.
+
+Residency. A reference row ``q`` is *resident* when ``q < 0`` (above the
+reference image, read as zero words) or when the fill has written all 256
+words of ``q`` and ``q`` has not been retired (``base <= q``). When any of the
+three rows is not resident at the fetch, the whole window is written as
+zeros, the segment is *not resident*, its measurement is invalid and it is
+counted in ``NOT_RESIDENT``.
+
+Measurement
+-----------
+
+Argmin. The winner is the candidate with the lowest SAD; among equal SADs
+the lowest candidate index wins. Let it be ``(wy, wx)`` as offsets
+(``wy`` in -1..1, ``wx`` in ``-H..H``).
+
+Validity. The measurement is invalid when the segment is not resident or
+when ``wx`` is ``-H`` or ``+H`` (the parabola can't be fitted on the window's
+edge). An invalid measurement has confidence 0.
+
+Horizontal fit, on the winner's row: ``a_h = SAD(wy, wx-1)``,
+``b_h = SAD(wy, wx)``, ``c_h = SAD(wy, wx+1)``, ``den_h = a_h + c_h - 2 b_h``
+(never negative). The fraction ``fx`` is 0 when ``den_h`` is 0, else
+``fx = sign(a_h - c_h) * ((16 |a_h - c_h| + den_h) / (2 den_h))`` with
+integer division rounding down, which lies in -8 to +8.
+
+Vertical fit, through all three rows at the winner's column whichever row
+wins: ``a_v = SAD(-1, wx)``, ``b_v = SAD(0, wx)``, ``c_v = SAD(+1, wx)``,
+``den_v = a_v + c_v - 2 b_v``. When ``den_v <= 0`` the vertical offset is the
+winner's row, ``fy = 16 wy``. Otherwise
+``fy = sign(a_v - c_v) * min(16, (16 |a_v - c_v| + den_v) / (2 den_v))``, so
+the vertex is clamped to one row either side of the centre row.
+
+Measured position: ``m_x = 16 (h + wx) + fx`` and ``m_y = 16 v + fy``, both
+Q.4 like the state.
+
+Confidence: ``conf = min(255, den_h >> 2)`` for a valid measurement, 0
+otherwise. The measurement is *low confidence* when it is invalid or
+``conf < CONF.threshold``.
+
+Tracker update
+--------------
+
+The update runs per segment in order 0 to 63 and per axis with the same
+arithmetic (widths per the state table). Inputs for segment ``s`` of row
+``k``: the row-above state ``A`` (from the field store, or the initial-state
+registers for the run's first row), the measurement, the new state ``N[s-1]``
+of the left neighbour, and the parameter registers as sampled at the row's
+first beat.
+
+1. Prediction: ``pred = sat(A.pos + A.drift)``;
+   ``pv = min(127, A.var + Q)`` with ``Q`` the process noise of the axis.
+2. Prior. For ``s = 0``: ``prior = pred``, ``prior_v = pv``. For ``s > 0``, with
+   ``g`` the left-neighbour gain (Q0.8):
+   ``prior = sat(pred + ((g (N[s-1].pos - pred)) >>> 8))`` and
+   ``prior_v = pv + ((g (N[s-1].var - pv)) >>> 8)``.
+3. Gain. For a valid measurement: ``R = MEAS_NOISE`` entry number
+   ``conf >> 6`` of the axis, ``S = min(255, prior_v + R)``, with ``S = 1`` when
+   that sum is 0; ``RECIP(S) = min(65535, 65536 / S)`` (integer division);
+   ``K = min(256, (prior_v * RECIP(S) + 128) >> 8)``, a Q0.8 gain. For an
+   invalid measurement ``K = 0``.
+4. State: ``pos = sat(prior + ((K (m - prior)) >>> 8))`` and
+   ``var = prior_v - ((K prior_v) >> 8)``.
+5. Drift, with ``gd`` the drift gain (Q0.8):
+   ``drift = sat(A.drift + ((gd ((pos - A.pos) - A.drift)) >>> 8))``.
+6. Confidence count: ``low_count = min(7, A.low_count + 1)`` for a low
+   confidence measurement, else 0; ``confident`` is the opposite of low
+   confidence.
+7. Re-centring. The segment is re-centred when it is not resident, or when
+   ``CONF.recentre_rows`` is not zero and ``low_count >= CONF.recentre_rows``.
+   A re-centred segment ``s > 0`` takes ``pos`` and ``drift`` of ``N[s-1]`` on
+   both axes. Segment 0 takes the prediction of segment 1,
+   ``sat(A1.pos + A1.drift)``, and ``A1.drift`` on both axes, where ``A1`` is
+   segment 1's row-above state. In both cases ``var`` is the initial variance,
+   ``low_count`` is 0 and ``confident`` is 0, and the segment is counted in
+   ``RECENTRED``.
+
+Steps 2 to 4 form the recurrence: the new position and variance of segment
+``s`` feed the prior of segment ``s+1`` eight cycles later.
+
+For the run's first row the row-above state of every segment is the
+initial-state register set: ``INIT_POS``, ``INIT_DRIFT``, ``INIT_VAR``,
+``low_count`` 0, ``confident`` 1. These registers are sampled when the run
+starts.
+
+Reference stripe and fill
+-------------------------
+
+Reference row ``n`` (counted from 0 at the run's ``ref_sof`` word) is written
+into bank ``n mod 8``. The stripe is described by ``base``, the lowest row
+that has not been retired, and by the fill's row count. The fill may write
+row ``n`` only while ``n < base + 8``.
+
+Retirement. Once segment 63 of row ``k`` has been updated, the block knows
+the rows that row ``k+1`` will need: segment ``s`` needs rows ``k + 1 + v' - 1``
+upwards, where ``v'`` is the rounded prediction from its new state. Let
+``need`` be the lowest of these over the segments whose new state is
+``confident``, or over all segments when none is. Then
+``base = max(base, need)``. Rows below ``base`` are retired and their banks
+may be refilled. A segment whose state is not confident does not hold the
+stripe back. If it falls behind, it is not resident in a later row and is
+re-centred there.
+
+Vertical tracking follows from this. The stripe holds three rows of search,
+one row of advance for the next scan row and one bank being filled, so the
+vertical spread of the shift across one row may be three rows. The fill
+bandwidth of one word a cycle supplies 1.5 rows of 256 words per 544-cycle
+row period, which bounds the steady vertical drift at half a row per row.
+
+Run start and framing
+---------------------
+
+A RUN register write with a new run number requests a run start. The request
+is held pending until the core pipeline is idle, which is at the first cycle
+with no row in progress and at least 64 cycles after the last processed
+row's last beat. Then the run starts: ``base`` and the fill's row count are
+cleared, no row is resident, row count ``k`` restarts at 0 and the next row is
+a first row. A run start never takes effect while a row is being processed.
+
+Camera rows. A row starts with a beat that has ``cam_valid`` and ``cam_sol``
+set while no row is in progress. It is processed when a run is active, no
+run start is pending, the gap since the last processed row's last beat is at
+least 32 cycles, and, for the run's first row, ``cam_sof`` is set. Otherwise
+the row is dropped and counted in ``ROWS_DROPPED``. A processed row is exactly
+the 512 beats sampled on consecutive edges from its ``cam_sol`` beat. A beat
+inside it with ``cam_valid`` low is taken as zero pixels and counted in
+``CAM_FRAMING``, as is a ``cam_sol`` on a later beat of the row and a
+``cam_sof`` on any row but a run's first. Beats outside rows are ignored.
+
+Reference fill. After a run start the fill discards words until a word with
+``ref_sof`` arrives, and that word is word 0 of row 0. Every 256 words then
+make one row. A ``ref_sol`` that is missing on word 0 or present on another
+word is counted in ``REF_FRAMING`` and does not change the count. A word with
+``ref_sof`` that arrives while a run is filling belongs to the next run: the
+fill keeps it in its input buffer and accepts nothing more until the next
+run start, which makes it word 0 of row 0. The fill accepts nothing when no
+run is active.
+
+The first row's predictions need rows ``v0 - 1`` to ``v0 + 1`` with
+``v0 = (INIT_POS.y + INIT_DRIFT.y + 8) >>> 4``. The camera's first row may come
+only once the fill has delivered them, which at one word a cycle takes
+``256 (v0 + 2) + 4`` cycles from the ``ref_sof`` word (516 cycles for
+``v0 = 0``). A row that comes earlier is processed, and the segments whose
+rows are missing are flagged not resident.
+
+Dewarp
+------
+
+The shift of scan pixel ``x = 32 s + u`` is piecewise linear between segment
+centres, per axis, from the new states ``N``:
+
+* ``u < 16``: ``shift = N[s-1] + (((N[s] - N[s-1]) (u + 16) + 16) >>> 5)``,
+  and ``N[s]`` for ``s = 0``;
+* ``u >= 16``: ``shift = N[s] + (((N[s+1] - N[s]) (u - 16) + 16) >>> 5)``,
+  and ``N[s]`` for ``s = 63``.
+
+The shift is clamped to segment ``s``'s window. Horizontally
+``X = 16 x + shift_x`` is clamped to ``128 w0`` to ``128 w0 + 16 (8 NW - 1) - 1``;
+the left column is ``X >> 4`` and ``fx = X & 15``. Vertically
+``dy = shift_y - 16 v`` is clamped to -16 to +15; the top window row is
+``(dy >>> 4) + 1`` (0 or 1) and ``fy = dy & 15``. With ``P00``, ``P01`` the two
+columns of the top row and ``P10``, ``P11`` those of the row below:
+
+``ref = (((16 - fx) P00 + fx P01) (16 - fy) + ((16 - fx) P10 + fx P11) fy + 128) >> 8``
+
+Output words
+------------
+
+The aligned word of beat ``b`` carries the four scan pixels of the beat in
+bits 31:0 and their four reference pixels in bits 63:32. It is presented so
+that it is sampled at the ``L``-th edge after the beat was sampled, with
+``align_sol`` on beat 0. The segment word of segment ``s`` is presented with
+the aligned word of the segment's first beat.
+
+.. list-table:: Segment word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - new ``pos_x``
+   * - 23:12
+     - new ``pos_y``
+   * - 24
+     - not resident
+   * - 25
+     - low confidence
+   * - 26
+     - re-centred
+   * - 27
+     - row-above word was uncorrectable
+   * - 28
+     - row-above word was corrected
+   * - 31:29
+     - ``conf`` bits 7:5
+
+Field store and SEC-DED
+-----------------------
+
+The field store keeps one 64-bit code word per segment in a
+``RM_IHPSG13_1P_64x64_c2_bm_bist``: data bits 56:0 as above and seven check
+bits in 63:57 of a (64,57) Hsiao code, following the recommendation of
+SEC-DED coding for memory arrays in the dissertation abstract *Single-event
+upsets in cache memory* (its section on redundancy in cache memory). Every
+row reads every word once and writes it once, so every word is rewritten
+each row and no scrubber is needed.
+
+A single-bit error is corrected and counted in ``ECC_CORRECTED``. A double
+error is counted in ``ECC_UNCORRECTABLE``, and the word is replaced by the
+decoded row-above word of the left neighbour (segment 1 for segment 0) with
+both variances set to the initial variance. The segment word flags both
+cases. Words are counted only when used, so the first row of a run, which
+takes the initial state, reads and counts nothing.
+
+Error injection. ``INJECT_CTRL`` arms an injection for one segment; the next
+write of that segment's word XORs ``INJECT_HI:INJECT_LO`` into the code word
+and clears the arm bit.
+
+Cycle plan
+----------
+
+Cycles count from the edge that samples beat 0 of segment ``s`` of the row
+(cycle ``8 s``). "At cycle ``t``" means the value is held in a register
+during cycle ``t``, loaded at edge ``t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - field store read of segment ``s`` (address at the pins)
+     - ``8 s - 12``; segments 0 and 1 of the next row at ``516`` and ``524``
+       of the current row
+   * - prediction of ``s`` ready (``h``, ``v``)
+     - by ``8 s - 1``; held from the previous row's tail for segments 0 and 1
+   * - window fetch of ``s``, residency check
+     - check at ``8 s``; bank addresses at the pins ``8 s + 1`` to ``8 s + NW``
+   * - window word ``i`` written to the store
+     - ``8 s + 5 + i``
+   * - SAD accumulation
+     - ``8 s + 7`` to ``8 s + 16``
+   * - measurement ready
+     - ``8 s + 25``
+   * - tracker update (recurrence, eight cycles)
+     - ``8 s + 25`` to ``8 s + 32``; new state at ``8 s + 33``
+   * - field store write of ``s``
+     - ``8 s + 35``
+   * - retirement (``base`` update)
+     - cycle 538 of the row
+   * - aligned word of beat ``b`` on the ports
+     - ``b + L - 1``, sampled downstream at edge ``b + L`` (``L = 44``)
+   * - segment word of ``s`` on the ports
+     - ``8 s + L - 1``
+
+Field-store reads fall on cycles 4 mod 8 and writes on cycles 3 mod 8, so they
+never meet. The last write of a row is at cycle 539, and the next row's first
+timed read (segment 2) is at its cycle 4, at least 544 + 4 cycles after the
+previous row's beat 0 for any legal gap. The window fetch of segment 0 is
+timed from its own ``cam_sol`` beat and uses the rows resident at that cycle,
+so a late reference row that completes in the line gap is still used.
+
+The fill writes a bank only while its row is not resident, and the fetch
+reads only resident rows, so one bank never sees a read and a write together.
