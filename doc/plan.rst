@@ -398,3 +398,135 @@ so a late reference row that completes in the line gap is still used.
 
 The fill writes a bank only while its row is not resident, and the fetch
 reads only resident rows, so one bank never sees a read and a write together.
+
+Floorplan
+---------
+
+The block is a rectangle of aspect ratio 1.3 (width over height). The core
+is sized from the synthesized netlist, with scan flip-flops and tie cells
+counted, for 56% utilization at global placement, where utilization is
+standard-cell area plus macro area over core area, measured before the clock
+tree and timing repair.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (banks)
+     - 8
+     - 784.48 x 118.78
+     - 745,444
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (field store)
+     - 1
+     - 784.48 x 64.36
+     - 50,489
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (scan delay)
+     - 1
+     - 702.83 x 136.97
+     - 96,267
+
+With about 0.92 mm2 of cells (an estimate before synthesis) and 0.89 mm2 of
+macros, the core is ``(0.92 + 0.89) / 0.56 = 3.23`` mm2, which at 1.3:1 is
+about 2,050 um by 1,580 um. The sizes that the flow derives from the
+synthesized area are recorded with each run.
+
+The banks stand in two columns of four, 784.48 um wide each, with a spine of
+about 200 um between them, so the macro block is 1,769 um wide. Banks 0 to 3
+are placed R0 with their pins down and banks 4 to 7 MX with their pins up.
+Facing pairs share a channel of about 110 um: banks 0 and 4 (left) and 1 and
+5 (right) face across channel C1, banks 2 and 6 and 3 and 7 across channel C2.
+Backs abut with a 10 um halo. A column is then
+``4 x 118.78 + 2 x 110 + 2 x 10 = 715`` um of banks and channels. The field
+store closes the left column and the scan delay the right one, R0 with pins
+down, facing the logic band below, which makes the macro block about 850 um
+tall and leaves a logic band of about 700 um under it.
+
+Facing banks hold rows four apart, so the three rows of a window always come
+from three different pairs. Each channel holds its two pairs' read-data
+registers, the first bank-mux level (an AND-OR per bit, exact because a pair
+never delivers two words at once), the address registers and the fill
+fan-out. The spine carries the fill data down, C1's two pair words to C2,
+and the three selected row words to the window store at its foot. That is
+about 230 vertical nets per section against about 800 Metal2 and Metal4
+tracks.
+
+The logic band runs west to east in data-flow order: camera input, SAD array
+beside the window store, peak fit, tracker under the field store, dewarp and
+output under the scan delay. The side strips beside the macro block take the
+camera input, the register port and the register file. The channels and the
+spine get partial placement blockages, and the macro halos keep cells off
+the SRAM pin edges. The band's own density is reported at every placement,
+with a ceiling of about 70% after the clock tree.
+
+Pins: the camera, ``clk`` and ``rst_n`` on the west edge, the reference fill
+on the north edge, both output streams on the east edge, and the register
+port, ``reg_clk``, ``reg_rst_n`` and the test ports on the south edge. West
+and east pins are on Metal3, north and south pins on Metal2.
+
+Clocking
+--------
+
+``clk`` drives about 9,000 flip-flops and all ten SRAMs. ``reg_clk`` drives
+only the register port's own side. The two clocks are asynchronous. Every
+signal between them passes a two-flop synchronizer (the request and
+acknowledge levels) or is held stable while the other side samples it (the
+address, write-data and read-data holding registers). Each crossing is
+bounded in the constraints by a maximum delay of one ``clk`` period.
+
+The SRAM address, data and enable pins need about 1.0 ns of hold at the slow
+corner and 0.4 ns at the fast one. The SRAM clock pins are therefore taken
+from an early point of the tree, about 0.8 ns ahead of the flip-flops at the
+slow corner, so that the registers at the pins meet hold by their own
+clock-to-output. The read path gains the same time: 5.3 ns clock-to-output
+plus 0.8 ns advance leaves about 2 ns for the register at the pins.
+
+The tree keeps to the kit's fanout limit of 8, and skew among the flip-flops
+at the slow corner is planned at 150 ps or less. Clock gates
+(``sg13g2_slgcp_1`` behind ``hreg_clock_gate``) gate the window-store slots,
+the SAD accumulators, the tracker's state and the register file.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
+two-flop synchronizers in their own domains. The minimum lengths are four
+cycles of the domain's clock: two for the synchronizer to see the pin low
+and a margin of two for a pin that is released close to an edge. The core
+pipeline needs nothing longer because every control register resets
+asynchronously. The register side's internal request is reset with
+``reg_rst_n``, and the core side sees it fall through its synchronizer within
+three ``clk`` cycles, which is less than four ``reg_clk`` cycles.
+
+The register side owns the handshake. It latches the synchronized
+acknowledge, raises ``reg_ack`` and withdraws its internal request at once,
+and drops ``reg_ack`` only after ``reg_req`` has fallen. An access that the
+core acknowledged is therefore never repeated by a core reset. The address,
+write-data and read-data holding registers have no reset, so a reset of
+either side can't change the data that the other side is sampling.
+
+Design for test
+---------------
+
+The block is full scan with eight chains. Chains 0 to 6 hold the ``clk``
+flip-flops, about 1,300 each, and chain 7 the ``reg_clk`` ones, so no chain
+mixes clocks. No chain ends on a synchronizer's first stage. The scan ports
+are declared in the RTL with ``scan_out`` tied low, and the flow replaces the
+flip-flops by scan flip-flops and stitches the chains by location. In
+``test_mode`` every clock gate is enabled and the reset synchronizers pass
+their pins straight through. The SRAMs' BIST inputs are tied off and
+``A_DLY`` and ``B_DLY`` are tied high. In the ``shift`` mode both clocks run
+at 25 MHz.
+
+Power grid
+----------
+
+The grid has Metal1 rails under the cell rows, horizontal Metal5 stripes and
+vertical TopMetal1 stripes over the whole core, macros included. The Metal5
+stripes cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) and connect to them. TopMetal2 is left to the chip, whose
+TopMetal2 straps cross the block's TopMetal1 stripes every 151.2 um. These
+crossings are the block's supply points, and the static IR drop at them is
+held to 3% per rail. Signals route on Metal1 to Metal5.

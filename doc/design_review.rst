@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, in
+three independent passes (steady-state operation; limits, errors and mode
+changes; budgets). A second review of the plan added five cases. Each
+finding below comes with a failing case that was worked through the plan by
+hand, the fix that the plan now carries, and the bench run or flow run that
+covers it. Bench runs are named by their ``+case=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Facing banks held rows two apart, so predicted row 1 needed banks 0, 1
+       and 2 with 0 and 2 on one AND-OR: 12 cycles for an 8-cycle window.
+     - serious
+     - Facing banks hold rows four apart (0/4, 1/5, 2/6, 3/7), so three
+       consecutive rows come from three different pairs; four-to-three
+       select at the spine's foot; spine of about 200 um.
+     - ``residues`` (predicted row through all eight residues)
+   * - 2
+     - Position-only state with gain 0.5 lagged a steady drift of 4 px per
+       row by 8 px, outside the search.
+     - serious
+     - Drift term per axis; the search is centred on position plus drift;
+       the limit applies to the change of drift (``H - 2`` pixels, half a
+       row); low-confidence segments re-centre on their left neighbour.
+     - ``drift_limits``, ``workload``
+   * - 3
+     - A new press run started from the old run's state and stripe, or from
+       random SRAM contents after power-up.
+     - serious
+     - Run-start command flushes the stripe, restarts the fill's row count
+       and takes the first row's state from the initial-state registers;
+       rows after a core reset are dropped until a run starts.
+     - ``runs``
+   * - 4
+     - Field-store read of the next row's segment 0 met the write of segment
+       63 at a legal 33-cycle gap; segment 0's read was timed from a row
+       start that can't be known.
+     - serious
+     - Reads on cycles 4 mod 8, writes on 3 mod 8; segments 0 and 1 of the
+       next row are read in the current row's tail and held.
+     - ``gaps`` (gaps of 32 to 40 cycles and long gaps)
+   * - 5
+     - A core reset after the acknowledge made the core repeat a write; a
+       register-side reset could corrupt the data the core was sampling.
+     - serious
+     - The register side owns ``reg_ack``; holding registers have no reset.
+     - ``resets_transfer``
+   * - 6
+     - A double-bit upset restarted its segment from the initial state,
+       about seven rows of defects.
+     - moderate
+     - The word is replaced by the left neighbour's row-above word with the
+       initial variance, flagged and counted.
+     - ``secded``
+   * - 7
+     - SRAM input hold (0.8 to 1.05 ns slow, 0.4 ns fast) against 0.35 to
+       0.45 ns clock-to-output: about 700 delay gates, which the kit update
+       bans, so the ECO would change about 13% of instances.
+     - serious
+     - SRAM clock pins taken about 0.8 ns ahead of the flip-flops; hold
+       repair with buffers; the ECO's expected cost is reported from the
+       first routed run.
+     - clock-tree and routed runs (``runs/``)
+   * - 8
+     - The core was sized on pre-scan area: 61% at global placement, and the
+       logic band at about 90% after the clock tree.
+     - serious
+     - Utilization measured at global placement on the scan netlist;
+       core of about 2,050 x 1,580 um; band density reported at each
+       placement.
+     - placement runs (``runs/``)
+   * - 9
+     - Second review, case 1: a segment on a blank margin that coasts at the
+       old vertical drift held back retirement, so the stripe advanced at its
+       pace and 63 good segments lost residency.
+     - serious
+     - Only confident segments hold back retirement (all when none is); a
+       segment left behind is not resident, flagged and re-centred; segment
+       0 re-centres on segment 1's row-above state.
+     - ``lost_segment``
+   * - 10
+     - Second review, case 2: the DMA's held first word of the next run was
+       taken as a row of the old run, or the new row 0 was flushed by the
+       run start, so the run was registered against the wrong rows.
+     - serious
+     - ``ref_sof`` port; after a run start the fill discards words until
+       ``ref_sof``; a ``ref_sof`` word that arrives during a run is held in
+       the input buffer until the run start.
+     - ``runs``
+   * - 11
+     - Second review, case 3: with only three rows searched and the fit
+       centred on the winner, a true row past the half-row point had no
+       neighbour row to fit and fell back to a whole row (0.45 row error).
+     - serious
+     - The vertical parabola is fitted through all three rows whichever
+       wins, clamped to one row either side of the centre.
+     - ``residues`` (predictions just below and above a half row)
+   * - 12
+     - Second review, case 4: segment 0's window was fetched in the line gap
+       before a late reference row had arrived.
+     - serious
+     - Every window fetch, segment 0's included, is timed from its own first
+       beat and uses the rows resident then.
+     - ``gaps`` (row completing 200 cycles into a 1,000-cycle gap)
+   * - 13
+     - Second review, case 5: a register-side reset before ``reg_ack`` made
+       the requester's held run-start write repeat, flushing rows already
+       filled.
+     - serious
+     - The RUN write carries a run number; a repeat of the current number is
+       ignored. Other accesses may repeat harmlessly.
+     - ``resets_transfer``
