@@ -362,7 +362,7 @@ synchronizers pass the pin straight through.
      - Minimum length
      - While asserted
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 6 ``clk`` cycles
      - ``ref_ready`` low, camera beats dropped, both output streams idle, register requests held without acknowledge; after it, no run is active until a run start
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles

@@ -492,13 +492,19 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
-two-flop synchronizers in their own domains. The minimum lengths are four
-cycles of the domain's clock: two for the synchronizer to see the pin low
-and a margin of two for a pin that is released close to an edge. The core
-pipeline needs nothing longer because every control register resets
-asynchronously. The register side's internal request is reset with
-``reg_rst_n``, and the core side sees it fall through its synchronizer within
-three ``clk`` cycles, which is less than four ``reg_clk`` cycles.
+two-flop synchronizers in their own domains. Every control register resets
+asynchronously, so the pipeline itself needs only the synchronizer's two
+cycles. The register handshake sets the longer minimum for ``rst_n``. When
+the core is reset just after it raised its acknowledge, the register side
+may still catch that acknowledge and must then withdraw its request before
+the core leaves reset, or the core performs the access again although
+``reg_ack`` rose. The core samples the request no earlier than the reset
+length plus two ``clk`` cycles after the reset asserted, and the register
+side withdraws within two ``reg_clk`` cycles (40 ns) plus a clock-to-output.
+Four ``clk`` cycles (29.6 ns, plus 14.8 ns) leave only about 4 ns, so the
+minimum for ``rst_n`` is six ``clk`` cycles (44.4 ns, plus 14.8 ns).
+``reg_rst_n`` needs four ``reg_clk`` cycles: the core side sees the request
+fall through its synchronizer within three ``clk`` cycles.
 
 The register side owns the handshake. It latches the synchronized
 acknowledge, raises ``reg_ack`` and withdraws its internal request at once,
