@@ -1,0 +1,230 @@
+// Sums of absolute differences of one segment against its 3 x W candidate shifts.
+module hreg_sad_array #(
+  parameter int W = 9                        // horizontal search positions, odd, 7 to 13
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+
+  // BEAT STREAM
+  input  logic [31:0]       beat_data,
+
+  // WINDOW STREAM
+  input  logic              win_valid,
+  input  logic              win_first,
+  input  logic [2:0]        win_index,
+  input  logic [63:0]       win_row0,
+  input  logic [63:0]       win_row1,
+  input  logic [63:0]       win_row2,
+  input  logic [2:0]        win_align,
+
+  // SEGMENT SUMS
+  output logic              sad_valid,
+  output logic [39*W-1:0]   sad_values       // candidate c in bits 13c+12:13c
+);
+
+  localparam int NW = (W + 45) / 8;
+  localparam int SPAN = W + 3;               // window pixels one beat meets per row
+  localparam int REACH = SPAN + 31;          // buffer pixels any beat of a segment can reach
+  localparam int COUNT = 3 * W;
+
+  // SEGMENT CONTROL
+  logic       first_delay1;
+  logic       first_delay2;
+  logic [2:0] next_align;
+  logic       select_active;
+  logic [2:0] select_beat;
+  logic [4:0] select_offset;                 // a[1:0] + 4j
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_delay1  <= 1'b0;
+      first_delay2  <= 1'b0;
+      next_align    <= '0;
+      select_active <= 1'b0;
+      select_beat   <= '0;
+      select_offset <= '0;
+    end else begin
+      first_delay1 <= win_valid && win_first;
+      first_delay2 <= first_delay1;
+      if (win_valid && win_first) begin
+        next_align <= win_align;
+      end
+
+      if (first_delay2) begin
+        select_active <= 1'b1;
+        select_beat   <= '0;
+        select_offset <= {3'b000, next_align[1:0]};
+      end else if (select_active) begin
+        select_active <= select_beat != 3'd7;
+        select_beat   <= select_beat + 3'd1;
+        select_offset <= select_offset + 5'd4;
+      end
+    end
+  end
+
+  // WINDOW BUFFER
+  // Buffer quad q holds window quad q + a[2], so the read offset a[1:0] + 4j
+  // stays below 32. Even quads take bus half a[2] of word q/2, odd quads the
+  // other half of word (q + 1 + 2 a[2]) / 2, so two shared half-word selects
+  // serve the whole buffer.
+  logic        shift_quad;
+  logic [31:0] even_source [3];
+  logic [31:0] odd_source [3];
+  logic [32*2*NW-1:0] window_row [3];
+
+  assign shift_quad = win_first ? win_align[2] : next_align[2];
+
+  always_comb begin
+    even_source[0] = shift_quad ? win_row0[63:32] : win_row0[31:0];
+    even_source[1] = shift_quad ? win_row1[63:32] : win_row1[31:0];
+    even_source[2] = shift_quad ? win_row2[63:32] : win_row2[31:0];
+    odd_source[0]  = shift_quad ? win_row0[31:0] : win_row0[63:32];
+    odd_source[1]  = shift_quad ? win_row1[31:0] : win_row1[63:32];
+    odd_source[2]  = shift_quad ? win_row2[31:0] : win_row2[63:32];
+  end
+
+  for (genvar quad = 0; quad < 2*NW; quad++) begin : g_quad
+    logic        quad_clk;
+    logic        quad_enable;
+    logic [31:0] quad_row0;
+    logic [31:0] quad_row1;
+    logic [31:0] quad_row2;
+
+    if (quad % 2 == 0) begin : g_even
+      assign quad_enable = win_valid && win_index == 3'(quad / 2);
+    end else begin : g_odd
+      assign quad_enable = win_valid && win_index == 3'(quad / 2) + 3'(shift_quad);
+    end
+
+    hreg_clock_gate u_quad_gate (
+      .clk         (clk),
+      .enable      (quad_enable),
+      .test_enable (test_mode),
+      .gated_clk   (quad_clk)
+    );
+
+    always_ff @(posedge quad_clk) begin
+      quad_row0 <= (quad % 2 == 0) ? even_source[0] : odd_source[0];
+      quad_row1 <= (quad % 2 == 0) ? even_source[1] : odd_source[1];
+      quad_row2 <= (quad % 2 == 0) ? even_source[2] : odd_source[2];
+    end
+
+    assign window_row[0][32*quad +: 32] = quad_row0;
+    assign window_row[1][32*quad +: 32] = quad_row1;
+    assign window_row[2][32*quad +: 32] = quad_row2;
+  end
+
+  // STAGE 1: WINDOW SLICES
+  // Byte shifter with the largest step first, which keeps the inner stages narrow.
+  logic [8*REACH-1:0] shift_stage [3][6];
+  logic [8*SPAN-1:0]  slice [3];
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      shift_stage[row][5] = window_row[row][8*REACH-1:0];
+      for (int step = 4; step >= 0; step--) begin
+        shift_stage[row][step] = select_offset[step] ? shift_stage[row][step+1] >> (8 << step)
+                                                     : shift_stage[row][step+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 3; row++) begin
+      slice[row] <= shift_stage[row][0][8*SPAN-1:0];
+    end
+  end
+
+  // BEAT DELAY
+  logic [31:0] beat_delay [8];
+
+  always_ff @(posedge clk) begin
+    beat_delay[0] <= beat_data;
+    for (int stage = 1; stage < 8; stage++) begin
+      beat_delay[stage] <= beat_delay[stage-1];
+    end
+  end
+
+  // STAGE 2: FOUR DIFFERENCES PER CANDIDATE
+  // The magnitude is formed as the ones' complement of a negative difference
+  // plus its sign bit, and the four sign bits join the same adder tree.
+  function automatic logic [9:0] beat_sum(input logic [31:0] scan, input logic [31:0] reference);
+    logic [8:0] difference [4];
+    logic [9:0] total;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      difference[pixel] = {1'b0, scan[8*pixel +: 8]} - {1'b0, reference[8*pixel +: 8]};
+    end
+    total = 10'(difference[0][7:0] ^ {8{difference[0][8]}})
+          + 10'(difference[1][7:0] ^ {8{difference[1][8]}})
+          + 10'(difference[2][7:0] ^ {8{difference[2][8]}})
+          + 10'(difference[3][7:0] ^ {8{difference[3][8]}})
+          + 10'(difference[0][8]) + 10'(difference[1][8])
+          + 10'(difference[2][8]) + 10'(difference[3][8]);
+    return total;
+  endfunction
+
+  logic [9:0] partial [COUNT];
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 3; row++) begin
+      for (int column = 0; column < W; column++) begin
+        partial[row*W + column] <= beat_sum(beat_delay[7], slice[row][8*column +: 32]);
+      end
+    end
+  end
+
+  // STAGE 3: ACCUMULATORS
+  logic diff_active;
+  logic diff_first;
+  logic diff_last;
+  logic accumulate_active;
+  logic accumulate_first;
+  logic accumulate_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff_active       <= 1'b0;
+      diff_first        <= 1'b0;
+      diff_last         <= 1'b0;
+      accumulate_active <= 1'b0;
+      accumulate_first  <= 1'b0;
+      accumulate_last   <= 1'b0;
+      sad_valid         <= 1'b0;
+    end else begin
+      diff_active       <= select_active;
+      diff_first        <= select_active && select_beat == 3'd0;
+      diff_last         <= select_active && select_beat == 3'd7;
+      accumulate_active <= diff_active;
+      accumulate_first  <= diff_first;
+      accumulate_last   <= diff_last;
+      sad_valid         <= accumulate_last;
+    end
+  end
+
+  logic        accumulate_clk;
+  logic [12:0] sad [COUNT];
+
+  hreg_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (accumulate_active),
+    .test_enable (test_mode),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    for (int candidate = 0; candidate < COUNT; candidate++) begin
+      sad[candidate] <= (accumulate_first ? 13'd0 : sad[candidate]) + 13'(partial[candidate]);
+    end
+  end
+
+  always_comb begin
+    for (int candidate = 0; candidate < COUNT; candidate++) begin
+      sad_values[13*candidate +: 13] = sad[candidate];
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !(win_valid && win_first) || win_index == 3'd0);
+
+endmodule
