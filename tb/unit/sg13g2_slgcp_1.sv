@@ -1,0 +1,19 @@
+// Behavioural stand-in for the kit's latch-based clock gate, for unit simulation only.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
