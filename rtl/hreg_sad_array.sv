@@ -148,28 +148,27 @@ module hreg_sad_array #(
 
   // STAGE 2: FOUR DIFFERENCES PER CANDIDATE
   // The magnitude is formed as the ones' complement of a negative difference
-  // plus its sign bit, and the four sign bits join the same adder tree.
-  function automatic logic [9:0] beat_sum(input logic [31:0] scan, input logic [31:0] reference);
-    logic [8:0] difference [4];
-    logic [9:0] total;
-    for (int pixel = 0; pixel < 4; pixel++) begin
+  // plus its sign bit. The four magnitudes leave this stage as two pair sums,
+  // which keeps the subtract, the pair adder and the accumulator adder in
+  // separate cycles.
+  function automatic logic [8:0] pair_sum(input logic [15:0] scan, input logic [15:0] reference);
+    logic [8:0] difference [2];
+    for (int pixel = 0; pixel < 2; pixel++) begin
       difference[pixel] = {1'b0, scan[8*pixel +: 8]} - {1'b0, reference[8*pixel +: 8]};
     end
-    total = 10'(difference[0][7:0] ^ {8{difference[0][8]}})
-          + 10'(difference[1][7:0] ^ {8{difference[1][8]}})
-          + 10'(difference[2][7:0] ^ {8{difference[2][8]}})
-          + 10'(difference[3][7:0] ^ {8{difference[3][8]}})
-          + 10'(difference[0][8]) + 10'(difference[1][8])
-          + 10'(difference[2][8]) + 10'(difference[3][8]);
-    return total;
+    return 9'(difference[0][7:0] ^ {8{difference[0][8]}})
+         + 9'(difference[1][7:0] ^ {8{difference[1][8]}})
+         + 9'(difference[0][8]) + 9'(difference[1][8]);
   endfunction
 
-  logic [9:0] partial [COUNT];
+  logic [8:0] partial_low [COUNT];
+  logic [8:0] partial_high [COUNT];
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 3; row++) begin
       for (int column = 0; column < W; column++) begin
-        partial[row*W + column] <= beat_sum(beat_delay[7], slice[row][8*column +: 32]);
+        partial_low[row*W + column]  <= pair_sum(beat_delay[7][15:0], slice[row][8*column +: 16]);
+        partial_high[row*W + column] <= pair_sum(beat_delay[7][31:16], slice[row][8*column + 16 +: 16]);
       end
     end
   end
@@ -214,7 +213,8 @@ module hreg_sad_array #(
 
   always_ff @(posedge accumulate_clk) begin
     for (int candidate = 0; candidate < COUNT; candidate++) begin
-      sad[candidate] <= (accumulate_first ? 13'd0 : sad[candidate]) + 13'(partial[candidate]);
+      sad[candidate] <= (accumulate_first ? 13'd0 : sad[candidate])
+                        + 13'(partial_low[candidate]) + 13'(partial_high[candidate]);
     end
   end
 
