@@ -207,8 +207,10 @@ module hreg_peak_fit #(
     reverse_v   = 15'(near_bottom) - 15'(near_top);
   end
 
-  // Away from the edges the horizontal curvature is never negative and never
-  // below the slope magnitude, because the centre is the global minimum.
+  // Away from the edges the horizontal curvature is at least the slope
+  // magnitude and never zero. The centre is the global minimum, and a left
+  // neighbour with an equal sum would have won on its lower index. At an edge
+  // the horizontal fit is dropped, so the division needs no zero-divisor case.
   logic              fit_edge;
   logic signed [3:0] fit_dx;
   logic signed [1:0] fit_dy;
@@ -278,7 +280,6 @@ module hreg_peak_fit #(
     logic signed [3:0] dx;
     logic signed [1:0] dy;
     logic [7:0]        conf;
-    logic              zero_h;
     logic              negative_h;
     logic              positive_v;
     logic              overflow_v;
@@ -303,7 +304,6 @@ module hreg_peak_fit #(
     divide_carry[0].dx         <= fit_dx;
     divide_carry[0].dy         <= fit_dy;
     divide_carry[0].conf       <= (fit_den_h[13:10] != '0) ? 8'd255 : fit_den_h[9:2];
-    divide_carry[0].zero_h     <= fit_den_h == '0;
     divide_carry[0].negative_h <= fit_negative_h;
     divide_carry[0].positive_v <= fit_positive_v;
     divide_carry[0].overflow_v <= {2'b00, fit_magnitude_v} >= {fit_den_v, 1'b0};
@@ -358,7 +358,7 @@ module hreg_peak_fit #(
     void'(radix4_step(divide_remainder_v[1], divide_den_v[1], divide_triple_v[1], digit_v));
 
     for (int digit = 0; digit < 4; digit++) begin
-      quotient_h = result_carry.zero_h ? 5'd0 : {divide_quotient_h[1], 2'(digit)};
+      quotient_h = {divide_quotient_h[1], 2'(digit)};
       quotient_v = result_carry.overflow_v ? 5'd31 : {divide_quotient_v[1], 2'(digit)};
       dx16_option[digit] = 9'(result_carry.dx) <<< 4;
       if (!result_carry.edge_hit) begin
@@ -391,6 +391,7 @@ module hreg_peak_fit #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !stage_valid[4] || fit_edge || 14'(fit_magnitude_h) <= fit_den_h);
+  assert property (@(posedge clk) disable iff (!rst_n) !stage_valid[4] || fit_edge
+                  || (14'(fit_magnitude_h) <= fit_den_h && fit_den_h != '0));
 
 endmodule

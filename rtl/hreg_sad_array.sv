@@ -65,9 +65,9 @@ module hreg_sad_array #(
 
   // WINDOW BUFFER
   // Buffer quad q holds window quad q + a[2], so the read offset a[1:0] + 4j
-  // stays below 32. Even quads take bus half a[2] of word q/2, odd quads the
-  // other half of word (q + 1 + 2 a[2]) / 2, so two shared half-word selects
-  // serve the whole buffer.
+  // stays below 32. An even quad q takes half a[2] of word q/2 and an odd
+  // quad the other half of word (q-1)/2 + a[2], so two shared half-word
+  // selects serve the whole buffer.
   logic        shift_quad;
   logic [31:0] even_source [3];
   logic [31:0] odd_source [3];
@@ -137,6 +137,7 @@ module hreg_sad_array #(
   end
 
   // BEAT DELAY
+  // Beat j of a segment arrives at 8s+j and meets its slice at 8s+8+j.
   logic [31:0] beat_delay [8];
 
   always_ff @(posedge clk) begin
