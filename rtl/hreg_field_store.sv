@@ -39,40 +39,39 @@ module hreg_field_store (
   // no other choice of odd columns exists, so the total weight is the minimum
   // and every check bit covers exactly 31 data bits. Bit 56 is always written
   // as zero, which leaves 30 inputs per check bit in the encoder.
-  function automatic logic [56:0][6:0] hsiao_columns();
-    logic [56:0][6:0] columns;
-    int               next;
-    int               weight;
+  function automatic logic [6:0] hsiao_column(input int position);
+    int next;
+    int weight;
     next = 0;
     for (int target = 3; target <= 7; target += 2) begin
       for (int value = 1; value < 128; value++) begin
         weight = 0;
-        for (int position = 0; position < 7; position++) begin
-          weight += (value >> position) & 1;
+        for (int bit_index = 0; bit_index < 7; bit_index++) begin
+          weight += (value >> bit_index) & 1;
         end
         if (weight == target) begin
-          columns[next] = 7'(value);
+          if (next == position) begin
+            return 7'(value);
+          end
           next++;
         end
       end
     end
-    return columns;
+    return 7'd0;
   endfunction
 
-  function automatic logic [6:0][56:0] hsiao_rows();
-    logic [56:0][6:0] columns;
-    logic [6:0][56:0] rows;
-    columns = hsiao_columns();
-    for (int check = 0; check < 7; check++) begin
-      for (int position = 0; position < 57; position++) begin
-        rows[check][position] = columns[position][check];
-      end
+  logic [56:0][6:0] column_code;
+  logic [6:0][56:0] row_mask;     // data bits covered by each check bit
+
+  for (genvar position = 0; position < 57; position++) begin : code_column
+    localparam logic [6:0] COLUMN = hsiao_column(position);
+
+    for (genvar check = 0; check < 7; check++) begin : row_bit
+      assign row_mask[check][position] = COLUMN[check];
     end
-    return rows;
-  endfunction
 
-  localparam logic [56:0][6:0] COLUMN = hsiao_columns();
-  localparam logic [6:0][56:0] ROW    = hsiao_rows();
+    assign column_code[position] = COLUMN;
+  end
 
   // ENCODER
   logic [6:0]  write_check;
@@ -80,7 +79,7 @@ module hreg_field_store (
   logic        inject;
 
   for (genvar check = 0; check < 7; check++) begin : encode
-    assign write_check[check] = ^(write_word & ROW[check]);
+    assign write_check[check] = ^(write_word & row_mask[check]);
   end
 
   assign write_code = {write_check, write_word};
@@ -161,11 +160,11 @@ module hreg_field_store (
   logic        double_error;
 
   for (genvar check = 0; check < 7; check++) begin : syndrome_bit
-    assign syndrome[check] = ^(read_data_q[56:0] & ROW[check]) ^ read_data_q[57 + check];
+    assign syndrome[check] = ^(read_data_q[56:0] & row_mask[check]) ^ read_data_q[57 + check];
   end
 
   for (genvar position = 0; position < 57; position++) begin : correct
-    assign decoded[position] = read_data_q[position] ^ (syndrome == COLUMN[position]);
+    assign decoded[position] = read_data_q[position] ^ (syndrome == column_code[position]);
   end
 
   assign single_error = ^syndrome;

@@ -99,19 +99,14 @@ module hreg_tracker (
   localparam int STEPS         = 12;
 
   // RECIPROCAL TABLE
-  function automatic logic [255:0][15:0] reciprocal_entries();
-    logic [255:0][15:0] entries;
-    for (int index = 0; index < 256; index++) begin
-      if (index < 2) begin
-        entries[index] = 16'hFFFF;
-      end else begin
-        entries[index] = 16'(65536 / index);
-      end
-    end
-    return entries;
-  endfunction
+  // RECIP(S) = min(65535, 65536 / S), with entry 0 unused because S >= 1.
+  logic [15:0] reciprocal [256];
 
-  localparam logic [255:0][15:0] RECIP = reciprocal_entries();
+  for (genvar index = 0; index < 256; index++) begin : reciprocal_entry
+    localparam int QUOTIENT = 65536 / ((index < 2) ? 1 : index);
+
+    assign reciprocal[index] = (QUOTIENT > 65535) ? 16'hFFFF : 16'(QUOTIENT);
+  end
 
   // ARITHMETIC HELPERS
   function automatic logic signed [11:0] saturate_position(input logic signed [23:0] value);
@@ -247,24 +242,27 @@ module hreg_tracker (
   // ROW-ABOVE RING
   // Four entries suffice: the word of segment s+4 arrives two cycles after
   // segment s has been taken into the update at 8s+22.
-  logic [3:0]            ring_clk;
-  logic [ENTRY_BITS-1:0] ring [4];
+  logic [3:0][ENTRY_BITS-1:0] ring;
 
-  for (genvar entry = 0; entry < 4; entry++) begin : ring_entry
-    hreg_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (above_valid && above_segment[1:0] == entry),
-      .test_enable (test_mode),
-      .gated_clk   (ring_clk[entry])
-    );
-
+  for (genvar slot = 0; slot < 4; slot++) begin : ring_entry
+    logic                  load;
+    logic                  gated_clk;
     logic [ENTRY_BITS-1:0] value;
 
-    always_ff @(posedge ring_clk[entry]) begin
+    assign load = above_valid && above_segment[1:0] == slot;
+
+    hreg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       value <= {above_uncorrectable, above_corrected, above_word[54:0]};
     end
 
-    assign ring[entry] = value;
+    assign ring[slot] = value;
   end
 
   // PREDICTION
@@ -285,23 +283,27 @@ module hreg_tracker (
     end
   end
 
+  logic [56:0] centre_word;
+  logic signed [9:0] centre_h;
+  logic signed [9:0] centre_v;
+
+  assign centre_word = initial_load ? {2'b0, initial_state} : above_word;
+  assign centre_h = search_centre(position_sum(centre_word, 0, 12, 8));
+  assign centre_v = search_centre(position_sum(centre_word, 27, 39, 6));
+
   // Segments 0 and 1 arrive together in the row's tail: segment 0 goes to
   // the output as segment 1 is staged, and segment 1 follows after beat 0.
   always_ff @(posedge clk) begin
+    if (initial_load || above_valid) begin
+      staged_h <= centre_h;
+      staged_v <= centre_v;
+    end
     if (initial_load) begin
-      staged_h <= search_centre(position_sum({2'b0, initial_state}, 0, 12, 8));
-      staged_v <= search_centre(position_sum({2'b0, initial_state}, 27, 39, 6));
-      pred_h <= search_centre(position_sum({2'b0, initial_state}, 0, 12, 8));
-      pred_v <= search_centre(position_sum({2'b0, initial_state}, 27, 39, 6));
-    end else begin
-      if (above_valid) begin
-        staged_h <= search_centre(position_sum(above_word, 0, 12, 8));
-        staged_v <= search_centre(position_sum(above_word, 27, 39, 6));
-      end
-      if (pred_shift) begin
-        pred_h <= staged_h;
-        pred_v <= staged_v;
-      end
+      pred_h <= centre_h;
+      pred_v <= centre_v;
+    end else if (pred_shift) begin
+      pred_h <= staged_h;
+      pred_v <= staged_v;
     end
   end
 
@@ -535,7 +537,7 @@ module hreg_tracker (
   always_ff @(posedge gain_operand_clk) begin
     if (step[STEP_RECIP] || step[STEP_RECIP + 1]) begin
       gain_factor <= {2'b00, blend_result[14:8]};
-      gain_multiplicand <= $signed({1'b0, RECIP[innovation_var]});
+      gain_multiplicand <= $signed({1'b0, reciprocal[innovation_var]});
     end else begin
       gain_factor <= kalman_gain;
       gain_multiplicand <= 17'(innovation);

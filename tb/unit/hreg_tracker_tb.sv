@@ -198,6 +198,11 @@ module hreg_tracker_tb;
   always @(posedge clk) begin
     #2;
     if (rst_n) begin
+      if ((^{state_strobe, retire_valid, count_corrected, count_uncorrectable, count_recentred, inject_done,
+             store_read, store_write, above_valid}) === 1'bx) begin
+        fail($sformatf("unknown control output %b", {state_strobe, retire_valid, count_corrected, count_uncorrectable,
+                       count_recentred, inject_done, store_read, store_write, above_valid}));
+      end
       if (state_strobe) begin
         int segment;
         segment = (row_cycle - 33) / 8;
@@ -206,8 +211,8 @@ module hreg_tracker_tb;
           fail($sformatf("state strobe out of slot"));
         end else begin
           strobes_seen++;
-          if (state_pos_x != expect_x[segment] || state_pos_y != expect_y[segment] ||
-              state_flags != expect_flags[segment] || state_conf != expect_conf[segment]) begin
+          if (state_pos_x !== 12'(expect_x[segment]) || state_pos_y !== 12'(expect_y[segment]) ||
+              state_flags !== 5'(expect_flags[segment]) || state_conf !== 8'(expect_conf[segment])) begin
             fail($sformatf("segment %0d state x %0d y %0d flags %b conf %0d, expected x %0d y %0d flags %b conf %0d",
                            segment, state_pos_x, state_pos_y, state_flags, state_conf, expect_x[segment],
                            expect_y[segment], 5'(expect_flags[segment]), expect_conf[segment]));
@@ -220,7 +225,7 @@ module hreg_tracker_tb;
         if (row_cycle != 538) begin
           fail("retire_valid out of slot");
         end
-        if (retire_row != 16'(expect_retire)) begin
+        if (retire_row !== 16'(expect_retire)) begin
           fail($sformatf("retire row %0d, expected %0d", retire_row, expect_retire));
         end
       end
@@ -246,7 +251,7 @@ module hreg_tracker_tb;
     #2;
     if (beat_valid && row_cycle % 8 == 0) begin
       checks++;
-      if (pred_h != expect_h[row_cycle / 8] || pred_v != expect_v[row_cycle / 8]) begin
+      if (pred_h !== 10'(expect_h[row_cycle / 8]) || pred_v !== 10'(expect_v[row_cycle / 8])) begin
         fail($sformatf("segment %0d prediction %0d %0d, expected %0d %0d", row_cycle / 8, pred_h, pred_v,
                        expect_h[row_cycle / 8], expect_v[row_cycle / 8]));
       end

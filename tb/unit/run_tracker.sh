@@ -22,3 +22,13 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 "$build/obj_tracker/tracker_tb" +stimulus="$build/tracker_stimulus.txt" +expected="$build/tracker_expected.txt" \
   | tee "$build/tracker_run.log"
 grep -q "^1 passed, 0 failed" "$build/tracker_run.log"
+
+# Four-state pass, so an unknown value that two-state simulation hides fails
+iverilog -g2012 -gno-assertions -DFUNCTIONAL -s hreg_tracker_tb -o "$build/tracker_tb.vvp" \
+  "$root/tb/unit/hreg_tracker_tb.sv" "$tracker" "$field_store" \
+  "$root/rtl/hreg_sram_field.sv" "$root/rtl/hreg_clock_gate.sv" "$root/tb/unit/sg13g2_slgcp_1.sv" \
+  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$build/tracker_icarus_build.log" 2>&1 \
+  || { tail -40 "$build/tracker_icarus_build.log"; exit 1; }
+vvp -n "$build/tracker_tb.vvp" +stimulus="$build/tracker_stimulus.txt" +expected="$build/tracker_expected.txt" \
+  | tee "$build/tracker_icarus_run.log"
+grep -q "^1 passed, 0 failed" "$build/tracker_icarus_run.log"
