@@ -1,0 +1,18 @@
+// Behavioural stand-in for the kit's latch-based clock gate, for unit simulation.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
