@@ -1,0 +1,107 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+VARIANT ?= main
+SIGNOFF ?= signoff
+
+FLOW_WORK := build/flow
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/huallaga_reg/$(VARIANT)
+OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/huallaga_reg/$(VARIANT)
+REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/huallaga_reg/$(VARIANT)
+LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/huallaga_reg/$(VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+
+# The dev variant runs the flow on a netlist kept under build/flow/dev, with the
+# committed SRAM wrappers, while the RTL body is not in yet.
+ifeq ($(VARIANT),dev)
+ORFS += VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(FLOW_WORK)/dev/rtl/*.sv)) $(wildcard $(CURDIR)/rtl/hreg_sram_*.sv)"
+endif
+
+SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEF := $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json \
+  --global-placed $(REPORTS)/placed_design_3_3_place_gp.json --placed $(REPORTS)/placed_design_3_5_place_dp.json
+
+.PHONY: synth floorplan-plan floorplan place place-report place-image cts route gds signoff
+.PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
+
+# FLOW STAGES
+synth:
+	$(ORFS) synth
+
+floorplan-plan: synth
+	python3 flow/floorplan.py --settings flow/floorplan.toml --netlist $(RESULTS)/1_2_yosys.v \
+	  --lef $(CELL_LEF) $(SRAM_LEF) --out $(OBJECTS)
+
+floorplan: floorplan-plan
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory place-report
+
+place-report:
+	for stage in 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
+	  HREG_MODE=func REPORT_ODB=$(RESULTS)/$$stage.odb REPORT_STAGE=$$stage REPORT_DIR=$(REPORTS) \
+	  HREG_FLOORPLAN=$(OBJECTS)/floorplan.tcl FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) -log $(LOGS)/$$stage.report.log scripts/flow_report.tcl || exit 1; \
+	done
+
+place-image:
+	klayout -zz -r scripts/placement_image.py -rd def=$(REPORTS)/3_5_place_dp.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_LEF) $(SRAM_LEF)" \
+	  -rd out=$(REPORTS)/3_5_place_dp.png
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
+
+signoff: gds
+	$(SIGNOFF) run signoff/huallaga_reg.toml
+
+# CI
+ci: ci-flow
+
+# CI FLOW
+# Through global and detailed placement, then the flow's own checks, the floorplan
+# targets and the early sign-off run on the placed database.
+ci-flow: place flow-checks check-floorplan test-check-floorplan early
+
+flow-checks:
+	for mode in flow func shift; do \
+	  HREG_MODE=$$mode CHECK_ODB=$(RESULTS)/3_place.odb CHECK_DIR=$(REPORTS) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) \
+	    -log $(LOGS)/3_checks_$$mode.log scripts/flow_checks.tcl || exit 1; \
+	  if grep -E '\[WARNING STA-' $(LOGS)/3_checks_$$mode.log; then echo "SDC warnings in mode $$mode"; exit 1; fi; \
+	done
+
+early:
+	$(SIGNOFF) run signoff/huallaga_reg.toml --early $(RESULTS)/3_place.odb
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --settings flow/floorplan.toml $(CHECK_FLOORPLAN_ARGS)
+
+# The checker must reject a copy of the settings in which bank 4 faces the wrong way.
+test-check-floorplan:
+	mkdir -p $(OBJECTS)/bad
+	python3 -c "import re, sys; text = open('flow/floorplan.toml').read(); \
+	  sys.stdout.write(re.sub(r'(role = \"bank4\"(?:\n.*?){4}\norientation = )\"MX\"', r'\1\"R180\"', text))" \
+	  > $(OBJECTS)/bad/floorplan.toml
+	grep -q 'R180' $(OBJECTS)/bad/floorplan.toml
+	! python3 scripts/check_floorplan.py --settings $(OBJECTS)/bad/floorplan.toml $(CHECK_FLOORPLAN_ARGS)
+
+# Any other stage or target of the flow, for example make orfs-3_3_place_gp
+orfs-%:
+	$(ORFS) $*
+
+clean-flow:
+	rm -rf $(RESULTS) $(OBJECTS) $(REPORTS) $(LOGS)

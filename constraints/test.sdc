@@ -1,0 +1,15 @@
+# TEST CONTROLS
+if {$mode eq "func"} {
+  # Functional mode: scan muxes select functional data.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: clock gates follow their enables and resets come from the synchronizers.
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode: scan muxes select the chain.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: clock gates are open and the reset pins drive the registers directly.
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_input_delay -max [expr {0.3 * $clk_period}] -clock clk [get_ports {scan_en test_mode}]
+  set_input_delay -min 0.0 -clock clk [get_ports {scan_en test_mode}]
+}

@@ -1,0 +1,170 @@
+# SCAN STITCH
+# Chains 0 to 6 take the clk flip-flops and chain 7 the reg_clk ones, each domain
+# cut into chains of equal length along a serpentine through the placed cells.
+# A synchronizer's first stage is always followed by its second stage, so that
+# its output reaches nothing but the next stage and never a scan_out port.
+set block [ord::get_db_block]
+set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+set chain_domains {clk 7 reg_clk 1}
+
+source [file join [file dirname [info script]] netlist_trace.tcl]
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+# SCAN FLOPS BY DOMAIN
+set domain_of [scan_domains $scan_masters]
+set flops [dict keys $domain_of]
+dict for {inst port} $domain_of {
+  if {![dict exists $chain_domains $port]} {
+    utl::error FLW 921 "Scan flip-flop [$inst getName] is clocked from '$port', not from a chain's clock."
+  }
+}
+
+# SYNCHRONIZER PAIRS
+# The second stage is the flip-flop that the first stage's output feeds directly.
+set follower [dict create]
+set followed [dict create]
+foreach inst $flops {
+  if {![is_first_stage $inst $domain_of]} {
+    continue
+  }
+  set stages {}
+  foreach load [[output_net $inst] getITerms] {
+    set next [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [dict exists $domain_of $next] && $next ne $inst} {
+      lappend stages $next
+    }
+  }
+  if {[llength $stages] != 1} {
+    utl::warn FLW 922 "[$inst getName] samples another domain or a constant and feeds [llength $stages] flip-flops."
+    continue
+  }
+  dict set follower $inst [lindex $stages 0]
+  dict set followed [lindex $stages 0] $inst
+}
+
+# SERPENTINE ORDER
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set band [expr {int(2.0 * sqrt($core_area / max([llength $flops], 1)))}]
+
+set units {}
+foreach inst $flops {
+  if {[dict exists $followed $inst]} {
+    continue
+  }
+  set group [list $inst]
+  while {[dict exists $follower [lindex $group end]]} {
+    lappend group [dict get $follower [lindex $group end]]
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {($y - [$core yMin]) / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  lappend units [list [dict get $domain_of $inst] $row $key $group]
+}
+set units [lsort -integer -index 2 $units]
+set units [lsort -integer -index 1 $units]
+
+# CHAINS
+set chain_index 0
+set report {}
+foreach {domain count} $chain_domains {
+  set members {}
+  foreach unit $units {
+    if {[lindex $unit 0] eq $domain} {
+      lappend members [lindex $unit 3]
+    }
+  }
+  set total 0
+  foreach group $members {
+    incr total [llength $group]
+  }
+  if {$total < $count} {
+    utl::error FLW 923 "Domain $domain has $total scan flip-flops for $count chains."
+  }
+
+  set chains {}
+  set current {}
+  set filled 0
+  foreach group $members {
+    lappend current {*}$group
+    incr filled [llength $group]
+    if {[llength $chains] < $count - 1 && $filled >= ([llength $chains] + 1) * $total / double($count)} {
+      lappend chains $current
+      set current {}
+    }
+  }
+  lappend chains $current
+
+  foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      utl::error FLW 924 "Chain $chain_index has no scan_in or scan_out port."
+    }
+
+    # The chain starts behind the input port's buffer, where there is one.
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$chain_index"]
+      $scan_in connect $previous
+    }
+    foreach load [$previous getITerms] {
+      set master [[[$load getInst] getMaster] getName]
+      if {[$load isInputSignal] && [string match sg13g2_buf_* $master]} {
+        set previous [[[$load getInst] findITerm X] getNet]
+        break
+      }
+    }
+
+    foreach inst $chain {
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $inst]
+    }
+
+    # The output port's buffer or the port itself takes the last flip-flop, and
+    # the tie cell that held scan_out low goes.
+    set port_net [$scan_out getNet]
+    set driver [driver_of $port_net]
+    set tied NULL
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      set tied [$input getNet]
+      $input disconnect
+      $input connect $previous
+    } else {
+      set tied $port_net
+      $scan_out disconnect
+      $scan_out connect $previous
+    }
+    if {$tied ne "NULL"} {
+      set tie_driver [driver_of $tied]
+      if {$tie_driver ne "NULL" && [string match sg13g2_tie* [[[$tie_driver getInst] getMaster] getName]]} {
+        if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+          odb::dbInst_destroy [$tie_driver getInst]
+          odb::dbNet_destroy $tied
+        }
+      }
+    }
+
+    lappend report "chain $chain_index $domain [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    incr chain_index
+  }
+}
+
+foreach line $report {
+  utl::info FLW 925 "Scan $line"
+}
+set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $chain_file [join $report "\n"]
+close $chain_file
+
+estimate_parasitics -placement

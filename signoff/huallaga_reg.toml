@@ -1,0 +1,58 @@
+include = "signoff/huallaga_reg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/huallaga_reg/main/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/huallaga_reg/main/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/huallaga_reg/main/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/huallaga_reg.sdc"]
+vars = { HREG_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/huallaga_reg.sdc"]
+vars = { HREG_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops at the floorplan and are stitched into eight chains after global placement; scan_out is tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.transfer_request", "u_regs.transfer_acknowledge"]
+reason = "request into clk and acknowledge into reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.transfer_write", "u_reg_port.transfer_address", "u_reg_port.transfer_write_data", "u_regs.transfer_read_data"]
+reason = "holding registers, stable from before the request until after the acknowledge that qualifies them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the pins straight to the registers, and the tester holds both resets inactive while shifting"
