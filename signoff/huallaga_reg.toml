@@ -56,3 +56,12 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the pins straight to the registers, and the tester holds both resets inactive while shifting"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# A chain's last flip-flop is a functional register, so scan_out is timed in
+# functional mode too, with the shift mode's share of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
