@@ -1,0 +1,126 @@
+import pathlib
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import huallaga_model as hm  # noqa: E402
+
+
+# RECIPROCAL AND GAIN
+@pytest.mark.parametrize("divisor, expected", [(1, 65535), (2, 32768), (3, 21845), (68, 963), (255, 257)])
+def test_reciprocal(divisor, expected):
+    assert hm.reciprocal(divisor) == expected
+
+
+def test_gain_rounds_and_clamps():
+    # 66 * 963 = 63558, plus 128, over 256 is 248.77
+    assert hm.gain_from_variance(66, 2) == 248
+    # a zero sum is taken as 1, and the gain clamps at 1.0
+    assert hm.gain_from_variance(0, 0) == 0
+    assert hm.gain_from_variance(127, 0) == 256
+
+
+# PARABOLA FITS
+def test_horizontal_fraction():
+    # vertex at 40 / (2 * 80) = 0.25 pixel
+    assert hm.horizontal_fraction(100, 40, 60) == (4, 80)
+    # 0.3 pixel is 4.8 sixteenths, rounded to 5, and the mirror case
+    assert hm.horizontal_fraction(50, 10, 20) == (5, 50)
+    assert hm.horizontal_fraction(20, 10, 50) == (-5, 50)
+    assert hm.horizontal_fraction(30, 30, 30) == (0, 0)
+
+
+def test_vertical_fraction_clamps_to_one_row():
+    # (16 * 90 + 30) / 60 = 24 sixteenths, clamped to one row
+    assert hm.vertical_fraction(100, 40, 10, 0) == 16
+    assert hm.vertical_fraction(10, 40, 100, 0) == -16
+    assert hm.vertical_fraction(60, 50, 80, 1) == -4
+    # a flat or inverted curve keeps the winner's row
+    assert hm.vertical_fraction(10, 50, 10, 1) == 16
+    assert hm.vertical_fraction(40, 40, 40, -1) == -16
+
+
+def test_measurement_on_edge_is_invalid():
+    width = 9
+    scores = [[500] * width, [90, 80, 70, 60, 50, 40, 30, 20, 10], [500] * width]
+    measurement = hm.measure(scores, True, 3, 1, width)
+    assert not measurement.valid and measurement.conf == 0
+    scores[1] = [90, 80, 70, 60, 20, 40, 60, 80, 100]
+    measurement = hm.measure(scores, True, 3, 1, width)
+    assert measurement.valid
+    assert (measurement.winner_x, measurement.winner_y) == (0, 0)
+    assert measurement.conf == 15                # (60 + 40 - 40) >> 2
+    assert measurement.m_x == 16 * 3 + 3         # (16 * 20 + 60) / 120 = 3
+    assert measurement.m_y == 16 * 1 + 0
+
+
+# TRACKER STEP
+def test_axis_update_segment_zero():
+    table = (0x10, 0x08, 0x04, 0x02)
+    position, drift, variance = hm.axis_update(100, 8, 64, None, 120, True, 255, 64, 64, 2, table, 8)
+    # pred 108, prior var 66, K 248: 108 + (248 * 12 >> 8) = 119
+    assert (position, drift, variance) == (119, 10, 3)
+
+
+def test_axis_update_left_neighbour_and_floor():
+    table = (0x10, 0x08, 0x04, 0x02)
+    # prior 108 + (64 * 22 >> 8) = 113, prior var 66 + (64 * -56 >> 8) = 52
+    position, drift, variance = hm.axis_update(100, 8, 64, (130, 10), 0, False, 0, 64, 64, 2, table, 8)
+    assert (position, variance) == (113, 52)
+    assert drift == 8 + ((64 * (13 - 8)) >> 8)
+    # an arithmetic shift rounds a negative product down
+    position, _, _ = hm.axis_update(0, 0, 64, (-3, 64), 0, False, 0, 64, 64, 2, table, 8)
+    assert position == -1
+
+
+def test_axis_update_saturates():
+    table = (0x10, 0x08, 0x04, 0x02)
+    position, drift, _ = hm.axis_update(2040, 100, 10, None, 0, False, 0, 64, 255, 2, table, 8)
+    assert position == 2047
+    assert drift == 100 + ((255 * ((2047 - 2040) - 100)) >> 8)
+    _, drift, _ = hm.axis_update(-2000, -30, 10, None, -2048, True, 255, 64, 255, 2, table, 6)
+    assert drift == -32
+
+
+# STATE WORD
+def test_state_word_layout():
+    state = hm.SegmentState(pos_x=-1, drift_x=0, var_x=0, pos_y=0, drift_y=0, var_y=0, low_count=0, confident=1)
+    assert state.pack() == 0xFFF | 1 << 55
+    state = hm.SegmentState(pos_x=5, drift_x=-2, var_x=64, pos_y=-40, drift_y=-32, var_y=127, low_count=7, confident=0)
+    assert hm.SegmentState.unpack(state.pack()) == state
+    assert state.pack() >> 56 == 0
+
+
+# DEWARP
+def test_bilinear():
+    # a quarter across and half down between rows of 100..200 and 50..150
+    assert hm.bilinear(100, 200, 50, 150, 4, 8) == 100
+    assert hm.bilinear(255, 255, 255, 255, 15, 15) == 255
+    assert hm.bilinear(0, 16, 0, 16, 8, 0) == 8
+
+
+def test_interpolated_shift():
+    states = [hm.SegmentState(pos_x=0), hm.SegmentState(pos_x=32), hm.SegmentState(pos_x=-32)]
+    states += [hm.SegmentState()] * (hm.SEGMENTS - 3)
+    assert hm.interpolated_shift(states, 1, 0, "pos_x") == 16
+    assert hm.interpolated_shift(states, 1, 16, "pos_x") == 32
+    # 32 + ((-64 * 15 + 16) >> 5) = 32 - 30
+    assert hm.interpolated_shift(states, 1, 31, "pos_x") == 2
+    assert hm.interpolated_shift(states, 0, 5, "pos_x") == 0
+    # half a sixteenth rounds up
+    states[1] = hm.SegmentState(pos_x=1)
+    assert hm.interpolated_shift(states, 1, 0, "pos_x") == 1
+
+
+def test_dewarp_pixel_clamps_to_window():
+    words = 6
+    window = [[10 * (row + 1)] * (8 * words) for row in range(3)]
+    window[1] = list(range(8 * words))
+    # pixel 40 with a shift of 2.5 pixels reads local pixels 2 and 3 of row 1
+    assert hm.dewarp_pixel(window, 5, 0, words, 40, 40, 0) == 3
+    # far right clamps to the last pair of columns, 15/16 of the way across
+    assert hm.dewarp_pixel(window, 5, 0, words, 40, 4000, 0) == (46 * 1 + 47 * 15 + 8) >> 4
+    # half a row down blends rows 1 and 2
+    assert hm.dewarp_pixel(window, 5, 1, words, 40, 0, 16 + 8) == (0 * 8 + 30 * 8 + 8) >> 4
