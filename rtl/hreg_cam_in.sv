@@ -59,10 +59,11 @@ module hreg_cam_in (
 
   assign beat_next = accept | (beat_valid & ~kept_end);
 
-  // The first row takes cam_sof on its beat 0. Any other cam_sof inside a
-  // processed row, a late cam_sol and a missing cam_valid are framing errors.
+  // cam_sof counts only on the cam_sol beat, where it is an error on any
+  // row but the run's first. Later beats count a missing cam_valid or a
+  // repeated cam_sol.
   assign framing = accept ? (cam_sof & ~row_first)
-                          : (beat_valid & ~kept_end & (~cam_valid | cam_sol | cam_sof));
+                          : (beat_valid & ~kept_end & (~cam_valid | cam_sol));
 
   // RUN START
   // A row that starts in the same cycle takes precedence, so a pending run

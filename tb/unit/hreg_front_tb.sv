@@ -585,7 +585,7 @@ module hreg_front_tb;
         else drops_no_sof++;
       end
     end else if (row_kept && t > row_start_edge && t <= row_last_edge) begin
-      expect_framing = !cam_valid || cam_sol || cam_sof;
+      expect_framing = !cam_valid || cam_sol;
     end
     if (expect_framing)
       framing_events++;
@@ -750,7 +750,8 @@ module hreg_front_tb;
     cam_data = $urandom;
   endtask
 
-  // kind 1 adds a missing cam_valid, a late cam_sol and a late cam_sof.
+  // kind 1 adds missing cam_valid beats, a late cam_sol and a late cam_sof,
+  // which is not a framing error away from the cam_sol beat.
   task automatic drive_beat(int b, bit sof, int kind);
     cam_valid = 1'b1;
     cam_sol = b == 0;
@@ -910,7 +911,7 @@ module hreg_front_tb;
           $sformatf("REF_FRAMING pulses %0d, expected %0d", ref_framing_seen, ref_framing_expected));
     check(ref_row_count == 16'(rows_completed), "ref_row_count");
     check(drops_no_run > 0 && drops_pending > 0 && drops_gap > 0 && drops_no_sof > 0, "a drop reason was not exercised");
-    check(framing_events >= 10, "camera framing cases not exercised");
+    check(framing_events >= 9, "camera framing cases not exercised");
     check(discards > 0 && holds > 0 && ready_full > 0, "fill seeking, holding or stripe limit not exercised");
     check(cover_resident > 200 && cover_not_resident > 20, "residency cases not exercised");
     check(cover_rows_above > 0 && cover_straddle > 0, "rows above the image not exercised");
