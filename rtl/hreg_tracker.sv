@@ -93,9 +93,9 @@ module hreg_tracker (
   localparam int STEP_GAIN     = 5;   // gain, prior, innovation       8s+27
   localparam int STEP_APPLY    = 6;   // gain products                 8s+28
   localparam int STEP_STATE    = 7;   // new position and variance     8s+29
-  localparam int STEP_DRIFT    = 9;   // new drift                     8s+31
-  localparam int STEP_OUTPUT   = 10;  // state outputs                 8s+32
-  localparam int STEP_RETIRE   = 11;  // retirement minimum, write     8s+33
+  localparam int STEP_DRIFT    = 9;   // new drift, retirement centre  8s+31
+  localparam int STEP_OUTPUT   = 10;  // state outputs, retirement     8s+32
+  localparam int STEP_WRITE    = 11;  // field store write request     8s+33
   localparam int STEPS         = 12;
 
   // RECIPROCAL TABLE
@@ -338,13 +338,20 @@ module hreg_tracker (
     end
   end
 
+  // Steps 2 and 11 load no register of their own.
+  localparam logic [STEPS-1:0] GATED_STEPS = 12'b0111_1111_1011;
+
   for (genvar index = 0; index < STEPS; index++) begin : step_gate
-    hreg_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (step[index]),
-      .test_enable (test_mode),
-      .gated_clk   (step_clk[index])
-    );
+    if (GATED_STEPS[index]) begin : gate
+      hreg_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (step[index]),
+        .test_enable (test_mode),
+        .gated_clk   (step_clk[index])
+      );
+    end else begin : no_gate
+      assign step_clk[index] = 1'b0;
+    end
   end
 
   // ROW-ABOVE STATE OF THE SEGMENT
@@ -694,16 +701,11 @@ module hreg_tracker (
   end
 
   // STATE OUTPUTS
-  logic signed [9:0] retire_centre;
-  logic              retire_confident;
-
   always_ff @(posedge step_clk[STEP_OUTPUT]) begin
     state_pos_x <= n_pos[0];
     state_pos_y <= n_pos[1];
     state_flags <= n_flags;
     state_conf <= n_conf;
-    retire_centre <= search_centre(13'(n_pos[1]) + 13'(n_drift[1]));
-    retire_confident <= n_confident;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -730,11 +732,24 @@ module hreg_tracker (
     if (!rst_n) begin
       store_write <= 1'b0;
     end else begin
-      store_write <= step[STEP_RETIRE];
+      store_write <= step[STEP_WRITE];
     end
   end
 
   // RETIREMENT
+  // The centre is taken from the y drift product beside its saturation, so
+  // segment 63's retirement is ready at cycle 537 and base moves at 538.
+  logic signed [7:0] retire_drift;
+  logic signed [9:0] retire_centre;
+  logic              retire_confident;
+
+  assign retire_drift = saturate_drift($signed(apply_result[22:8]), 31);
+
+  always_ff @(posedge step_clk[STEP_DRIFT]) begin
+    retire_centre <= search_centre(13'(n_pos[1]) + 13'(retire_drift));
+    retire_confident <= n_confident;
+  end
+
   logic signed [9:0]  least_all;
   logic signed [9:0]  least_confident;
   logic               any_confident;
@@ -758,7 +773,7 @@ module hreg_tracker (
     need = $signed({2'b00, row_index}) + 18'(next_any ? next_confident : next_all);
   end
 
-  always_ff @(posedge step_clk[STEP_RETIRE]) begin
+  always_ff @(posedge step_clk[STEP_OUTPUT]) begin
     least_all <= next_all;
     least_confident <= next_confident;
     any_confident <= next_any;
@@ -771,7 +786,7 @@ module hreg_tracker (
     if (!rst_n) begin
       retire_valid <= 1'b0;
     end else begin
-      retire_valid <= step[STEP_RETIRE] && n_segment == 6'd63;
+      retire_valid <= step[STEP_OUTPUT] && n_segment == 6'd63;
     end
   end
 

@@ -222,7 +222,7 @@ module hreg_tracker_tb;
       if (retire_valid) begin
         checks++;
         retire_seen++;
-        if (row_cycle != 538) begin
+        if (row_cycle != 537) begin
           fail("retire_valid out of slot");
         end
         if (retire_row !== 16'(expect_retire)) begin
