@@ -93,6 +93,7 @@ module hreg_tracker (
   localparam int STEP_GAIN     = 5;   // gain, prior, innovation       8s+27
   localparam int STEP_APPLY    = 6;   // gain products                 8s+28
   localparam int STEP_STATE    = 7;   // new position and variance     8s+29
+                                      // step 8 is the drift product    8s+30
   localparam int STEP_DRIFT    = 9;   // new drift, retirement centre  8s+31
   localparam int STEP_OUTPUT   = 10;  // state outputs, retirement     8s+32
   localparam int STEP_WRITE    = 11;  // field store write request     8s+33
@@ -219,6 +220,8 @@ module hreg_tracker (
   assign initial_var_y = initial_state[51:45];
 
   // FIELD STORE READS
+  // Requested one cycle ahead of the pins: segment s at 8s-12, segments 0
+  // and 1 of the next row at 516 and 524. A first row reads nothing.
   logic       read_in_row;
   logic       read_in_tail;
 
@@ -240,8 +243,8 @@ module hreg_tracker (
   end
 
   // ROW-ABOVE RING
-  // Four entries suffice: the word of segment s+4 arrives two cycles after
-  // segment s has been taken into the update at 8s+22.
+  // Four entries suffice: the word of segment s+4 lands at edge 8s+24, after
+  // both axes have taken segment s in cycles 8s+22 and 8s+23.
   logic [3:0][ENTRY_BITS-1:0] ring;
 
   for (genvar slot = 0; slot < 4; slot++) begin : ring_entry
@@ -355,8 +358,8 @@ module hreg_tracker (
   end
 
   // ROW-ABOVE STATE OF THE SEGMENT
-  // The x axis reads the ring one cycle after the y axis, which is still
-  // before segment s+4 replaces the entry at 8s+24.
+  // Segment 0 re-centres on entry 1 as late as cycle 30, and segment 5
+  // replaces that entry only at edge 32.
   logic [ENTRY_BITS-1:0] above_state;
   logic [ENTRY_BITS-1:0] segment_one_state;
 
