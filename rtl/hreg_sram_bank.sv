@@ -12,7 +12,7 @@ module hreg_sram_bank (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (enable),         // a write also reads, so no gate sits after the pin registers
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
