@@ -164,8 +164,8 @@ Camera
 
 The camera sends a row as 512 beats with ``cam_valid`` high on consecutive
 cycles, ``cam_sol`` on the first beat and ``cam_sof`` on the first beat of a
-run's first row. Rows are at least 32 cycles apart (last beat to next
-``cam_sol`` beat), so the sustained rate is one row per 544 cycles. The block
+run's first row. At least 32 idle cycles separate a row's last beat from the
+next ``cam_sol`` beat, so the sustained rate is one row per 544 cycles. The block
 never back-pressures the camera. Which rows are processed and what counts as
 a framing error is in the design plan (Run start and framing).
 
@@ -180,7 +180,7 @@ only on the fill's state, never on ``ref_valid``:
 ``ref_ready = run_active and (seeking or (not holding and next_row < base + 8))``
 
 where ``seeking`` is high from a run start until the ``ref_sof`` word is
-taken, ``holding`` is high while a next run's ``ref_sof`` word waits in the
+taken (discarded words are not framing errors), ``holding`` is high while a next run's ``ref_sof`` word waits in the
 input buffer, and ``next_row`` is the row of the next word to be written.
 ``ref_ready`` is low while ``rst_n`` is low, after a core reset until a run
 starts, and while no run is active.
@@ -225,7 +225,7 @@ about 140 ns.
    * - 0x01
      - ``RUN``
      - RW
-     - write [7:0]: run number. Read: [7:0] current run number (0), [8] run active, [9] run start pending, [10] fill seeking ``ref_sof``, [11] waiting for ``cam_sof``
+     - write [7:0]: run number. Read: [7:0] current run number (0), [8] run active, [9] run start pending, [10] fill seeking ``ref_sof``, [11] waiting for the run's first row. The current number changes when the write is performed.
    * - 0x02
      - ``GAIN``
      - RW

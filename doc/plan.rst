@@ -218,7 +218,8 @@ Steps 2 to 4 form the recurrence: the new position and variance of segment
 For the run's first row the row-above state of every segment is the
 initial-state register set: ``INIT_POS``, ``INIT_DRIFT``, ``INIT_VAR``,
 ``low_count`` 0, ``confident`` 1. These registers are sampled when the run
-starts.
+starts, and "initial variance" everywhere means ``INIT_VAR`` as sampled
+then.
 
 Reference stripe and fill
 -------------------------
@@ -258,11 +259,14 @@ Camera rows. A row starts with a beat that has ``cam_valid`` and ``cam_sol``
 set while no row is in progress. It is processed when a run is active, no
 run start is pending, the gap since the last processed row's last beat is at
 least 32 cycles, and, for the run's first row, ``cam_sof`` is set. Otherwise
-the row is dropped and counted in ``ROWS_DROPPED``. A processed row is exactly
-the 512 beats sampled on consecutive edges from its ``cam_sol`` beat. A beat
-inside it with ``cam_valid`` low is taken as zero pixels and counted in
-``CAM_FRAMING``, as is a ``cam_sol`` on a later beat of the row and a
-``cam_sof`` on any row but a run's first. Beats outside rows are ignored.
+the row is dropped and counted in ``ROWS_DROPPED``. The gap counts the idle
+cycles between a row's last beat and the next ``cam_sol`` beat, so the
+shortest row period is 544 cycles. A row, processed or dropped, is exactly
+the 512 beats sampled on consecutive edges from its ``cam_sol`` beat, and no
+row starts inside another. In a processed row a beat with ``cam_valid`` low
+is taken as zero pixels and counted in ``CAM_FRAMING``, as is a ``cam_sol`` on
+a later beat of the row. A ``cam_sof`` on a later row of a run is ignored.
+Beats outside rows are ignored.
 
 Reference fill. After a run start the fill discards words until a word with
 ``ref_sof`` arrives, and that word is word 0 of row 0. Every 256 words then
@@ -345,13 +349,14 @@ each row and no scrubber is needed.
 A single-bit error is corrected and counted in ``ECC_CORRECTED``. A double
 error is counted in ``ECC_UNCORRECTABLE``, and the word is replaced by the
 decoded row-above word of the left neighbour (segment 1 for segment 0) with
-both variances set to the initial variance. The segment word flags both
-cases. Words are counted only when used, so the first row of a run, which
-takes the initial state, reads and counts nothing.
+both variances set to the initial variance, even when that word was itself
+uncorrectable. The segment word flags both cases. Words are counted when
+they are used, which for segments 0 and 1 is at the next row's first beat,
+so the first row of a run, which takes the initial state, counts nothing.
 
 Error injection. ``INJECT_CTRL`` arms an injection for one segment; the next
 write of that segment's word XORs ``INJECT_HI:INJECT_LO`` into the code word
-and clears the arm bit.
+and clears the arm bit. The mask is taken as it stands at that write.
 
 Cycle plan
 ----------
