@@ -87,7 +87,7 @@ module hreg_reg_port (
   // READ DATA
   hreg_clock_gate u_gate_read (
     .clk         (reg_clk),
-    .enable      (read_finish),
+    .enable      (read_finish | ~rst_n),   // also in reset, see hreg_regs
     .test_enable (test_mode),
     .gated_clk   (read_clk)
   );

@@ -187,13 +187,16 @@ module hreg_regs #(
   end
 
   // PARAMETER REGISTERS
+  // Each gate also opens during reset. A reset synchronizer that powers up low
+  // gives no falling edge, and the gated registers would then never take
+  // their reset values.
   for (genvar address = int'(ADDRESS_GAIN); address <= int'(ADDRESS_INJECT_HI); address++) begin : g_parameter
     logic parameter_clk;
     logic [31:0] word;
 
     hreg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_strobe[address]),
+      .enable      (write_strobe[address] | ~rst_n),
       .test_enable (test_mode),
       .gated_clk   (parameter_clk)
     );
@@ -227,7 +230,7 @@ module hreg_regs #(
   // INJECTION CONTROL
   hreg_clock_gate u_gate_segment (
     .clk         (clk),
-    .enable      (write_strobe[int'(ADDRESS_INJECT_CTRL)]),
+    .enable      (write_strobe[int'(ADDRESS_INJECT_CTRL)] | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (segment_clk)
   );
@@ -256,7 +259,7 @@ module hreg_regs #(
 
   hreg_clock_gate u_gate_run (
     .clk         (clk),
-    .enable      (run_start),
+    .enable      (run_start | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (run_clk)
   );
@@ -296,7 +299,7 @@ module hreg_regs #(
 
     hreg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear | counter_increment[index]),
+      .enable      (clear | counter_increment[index] | ~rst_n),
       .test_enable (test_mode),
       .gated_clk   (counter_clk)
     );
