@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import huallaga_model as hm  # noqa: E402
 
 CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-WIDTH = 9
+WIDTH = 7
 ROW_PERIOD = hm.ROW_BEATS + hm.MIN_LINE_GAP
 CORE_RESET = 6                           # shortest rst_n pulse, clk cycles
 PORT_RESET = 4                           # shortest reg_rst_n pulse, reg_clk cycles
@@ -369,7 +369,7 @@ def case_residues():
 
 
 def case_drift_limits():
-    # Horizontal drift steps by +2 pixels per row at row 3 (the limit at W = 9)
+    # Horizontal drift steps by +1 pixel per row at row 3 (the limit at W = 7)
     # and the vertical drift by half a row at row 6 and back at row 10. Rows
     # 14 to 16 jump 6 pixels off the predicted path, beyond the window, and
     # row 17 returns to it.
@@ -378,7 +378,7 @@ def case_drift_limits():
 
     def truth(k):
         def shift(pixel):
-            shift_x = 0.25 * k + 2.0 * max(0, k - 2) + (6.0 if 14 <= k <= 16 else 0.0)
+            shift_x = 0.25 * k + 1.0 * max(0, k - 2) + (6.0 if 14 <= k <= 16 else 0.0)
             shift_y = 0.1 + 0.5 * min(4, max(0, k - 5))
             return shift_x, shift_y
         return shift

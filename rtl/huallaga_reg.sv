@@ -1,6 +1,6 @@
 // Huallaga-REG scan-to-reference registration engine, top level.
 module huallaga_reg #(
-  parameter int W = 9                    // horizontal search positions, odd, 7 to 13
+  parameter int W = 7                    // horizontal search positions, odd, 7 to 13
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
