@@ -23,11 +23,11 @@ Parameters and units
      - Value
      - Meaning
    * - ``W``
-     - 9 (odd, 7 to 13)
+     - 7 (odd, 7 to 13)
      - horizontal search positions, a parameter of the top
    * - ``H``
      - ``(W-1)/2``
-     - search half-width in pixels (4 at W = 9)
+     - search half-width in pixels (3 at W = 7)
    * - ``NW``
      - ``(W+45)/8`` rounded down
      - 64-bit words fetched per window row (6 for W of 7 or 9, 7 for 11 or 13)
@@ -116,6 +116,18 @@ For each processed camera row ``k`` and each segment ``s`` the block:
 The pipeline never stalls. Every unit keeps pace with the camera, which
 delivers a row of 512 beats on consecutive cycles and then a gap of at
 least 32 cycles.
+
+The search is centred on the prediction, which carries the drift, so a
+steady drift is followed without lag and the trackable limit applies to the
+change of drift from one row to the next. Horizontally that change may be
+up to ``H - 2`` pixels, one pixel at W = 7: with rounding of the centre it
+keeps the winner at least one column off the window's edge, where the
+parabola can still be fitted. Vertically it may be up to half a row.
+
+W was set after the first synthesis. At W = 9 the block came to 54,600
+cells, far above the planned 31,000, and the count falls by about 1,900
+cells for each two positions less, so W = 7, the smallest width the
+requirements accept, comes nearest to the plan (runs record, W selection).
 
 Search window
 -------------
