@@ -124,10 +124,11 @@ up to ``H - 2`` pixels, one pixel at W = 7: with rounding of the centre it
 keeps the winner at least one column off the window's edge, where the
 parabola can still be fitted. Vertically it may be up to half a row.
 
-W was set after the first synthesis. At W = 9 the block came to 54,600
-cells, far above the planned 31,000, and the count falls by about 1,900
-cells for each two positions less, so W = 7, the smallest width the
-requirements accept, comes nearest to the plan (runs record, W selection).
+W was set after the first synthesis. At W = 9 the block came to 54,642
+cells, far above the planned 31,000, and W = 7 to 51,309 (a plain Yosys
+mapping at the typical corner, without scan or tie cells). The count grows
+with W, so W = 7, the smallest width that the requirements accept, comes
+nearest to the plan.
 
 Search window
 -------------
