@@ -38,7 +38,9 @@ floorplan-plan: synth
 	python3 flow/floorplan.py --settings flow/floorplan.toml --netlist $(RESULTS)/1_2_yosys.v \
 	  --lef $(CELL_LEF) $(SRAM_LEF) --out $(OBJECTS)
 
+# A new plan (a new synthesized area or new settings) redoes the floorplan and all after it.
 floorplan: floorplan-plan
+	if [ $(OBJECTS)/floorplan.tcl -nt $(RESULTS)/2_1_floorplan.odb ]; then $(ORFS) clean_floorplan clean_place; fi
 	$(ORFS) floorplan
 
 place: floorplan

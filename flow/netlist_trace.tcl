@@ -42,26 +42,50 @@ proc scan_domains {masters} {
 }
 
 # A synchronizer's first stage samples another domain's flip-flop or a constant,
-# directly or through buffers.
-proc is_first_stage {inst domains} {
+# directly or through buffers, and feeds one flip-flop of its own domain and
+# nothing else. That flip-flop, its second stage, is returned.
+proc second_stage {inst domains} {
   set data [[$inst findITerm D] getNet]
-  if {$data eq "NULL"} {
-    return 0
+  set output [[$inst findITerm Q] getNet]
+  if {$data eq "NULL" || $output eq "NULL"} {
+    return ""
   }
   set driver [driver_of $data]
   if {$driver eq "NULL"} {
-    return 0
+    return ""
   }
   set source [$driver getInst]
   while {[regexp {^sg13g2_buf_} [[$source getMaster] getName]]} {
     set driver [driver_of [[$source findITerm A] getNet]]
     if {$driver eq "NULL"} {
-      return 0
+      return ""
     }
     set source [$driver getInst]
   }
-  if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
-    return 1
+  set constant [string match sg13g2_tie* [[$source getMaster] getName]]
+  set crossing [expr {[dict exists $domains $source] && [dict get $domains $source] ne [dict get $domains $inst]}]
+  if {!$constant && !$crossing} {
+    return ""
   }
-  return [expr {[dict exists $domains $source] && [dict get $domains $source] ne [dict get $domains $inst]}]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $loads} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength [$output getBTerms]] > 0} {
+    return ""
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set next [lindex $loads 0]
+  if {![dict exists $domains $next] || [dict get $domains $next] ne [dict get $domains $inst]} {
+    return ""
+  }
+  return $next
+}
+
+proc is_first_stage {inst domains} {
+  return [expr {[second_stage $inst $domains] ne ""}]
 }

@@ -29,26 +29,14 @@ dict for {inst port} $domain_of {
 }
 
 # SYNCHRONIZER PAIRS
-# The second stage is the flip-flop that the first stage's output feeds directly.
 set follower [dict create]
 set followed [dict create]
 foreach inst $flops {
-  if {![is_first_stage $inst $domain_of]} {
-    continue
+  set next [second_stage $inst $domain_of]
+  if {$next ne ""} {
+    dict set follower $inst $next
+    dict set followed $next $inst
   }
-  set stages {}
-  foreach load [[output_net $inst] getITerms] {
-    set next [$load getInst]
-    if {[[$load getMTerm] getName] eq "D" && [dict exists $domain_of $next] && $next ne $inst} {
-      lappend stages $next
-    }
-  }
-  if {[llength $stages] != 1} {
-    utl::warn FLW 922 "[$inst getName] samples another domain or a constant and feeds [llength $stages] flip-flops."
-    continue
-  }
-  dict set follower $inst [lindex $stages 0]
-  dict set followed [lindex $stages 0] $inst
 }
 
 # SERPENTINE ORDER

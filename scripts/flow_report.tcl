@@ -103,7 +103,44 @@ foreach path_end $ends {
   puts $rpt [format "%-8.3f %-6d %-60s %s" [get_property $path_end slack] $depth \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
+puts $rpt ""
+
+# FAILING PATHS BY UNIT
+# Worst path for each pair of units (first level of the hierarchy) over all
+# failing endpoints.
+proc unit_of {pin} {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  if {[sta::Pin_is_top_level_port $pin]} {
+    return port
+  }
+  return top
+}
+set groups [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+  set key "[unit_of [get_property $path_end startpoint]] -> [unit_of [get_property $path_end endpoint]]"
+  if {[dict exists $groups $key]} {
+    dict set groups $key [lreplace [dict get $groups $key] 1 1 [expr {[lindex [dict get $groups $key] 1] + 1}]]
+  } else {
+    dict set groups $key [list [get_property $path_end slack] 1 \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+set rows {}
+dict for {key value} $groups {
+  lappend rows [list $key {*}$value]
+}
+puts $rpt [format "%-44s %-9s %-10s %s" units worst endpoints "worst path"]
+foreach row [lsort -real -index 1 $rows] {
+  lassign $row key slack count start end
+  puts $rpt [format "%-44s %-9.3f %-10d %s -> %s" $key $slack $count $start $end]
+}
 close $rpt
+
+# WORST PATH
+report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $report_dir/worst_path_$stage.rpt
 
 # PLACED DESIGN
 set die [$block getDieArea]

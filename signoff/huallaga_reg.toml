@@ -1,9 +1,13 @@
 include = "signoff/huallaga_reg.limits.toml"
 design = "design.json"
 
+# The flow's last database; -D database=3_place judges the placement early.
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/huallaga_reg/main/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/huallaga_reg/main/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/huallaga_reg/main/$database.odb"
 gds = "build/flow/results/ihp-sg13g2/huallaga_reg/main/6_final.gds"
 
 # MODES
