@@ -21,6 +21,7 @@ ACCESS_SPACING = 60                      # edges between register accesses
 REG_CLK_EDGES = 20.0 / 7.407             # clk edges per reg_clk cycle
 CHECK_DELAYS = (6, 30, 80, 190, 260)     # other access-to-effect delays that must agree
 NOMINAL_DELAY = 150
+RESTART_DELAY = 1                        # edges from the model's run start to the fill's restart
 HEADER = "# Written by model/generate_cases.py; do not edit."
 
 
@@ -350,8 +351,9 @@ def case_workload():
 def case_residues():
     # The vertical offset sits 0.03 row above the half-row point in the first
     # rows and 0.03 below it later, so the rounded centre row flips both ways.
+    # The run goes past row 32, which sets bit 5 of the row number.
     case = Case("residues", 102)
-    image = texture(1102, 36)
+    image = texture(1102, 54)
 
     def truth(k):
         offset = 0.53 if k < 9 else 0.47
@@ -359,11 +361,11 @@ def case_residues():
     edge = start_run(case, 0, init_pos=(0.75, 0.53), init_drift=(0.25, 0.5))
     case.image(image, edge + WRITE_SETTLE)
     first = edge + WRITE_SETTLE + 900
-    starts = [first + ROW_PERIOD * k for k in range(18)]
+    starts = [first + ROW_PERIOD * k for k in range(34)]
     last = rows_at(case, image, starts, truth)
     finish(case, last + hm.LATENCY, [
         (hm.REG_NOT_RESIDENT, 0xFFFF, 0),
-        (hm.REG_ROW_COUNT, 0x0000FFFF, 18),
+        (hm.REG_ROW_COUNT, 0x0000FFFF, 34),
     ])
     return case
 
@@ -427,26 +429,38 @@ def case_gaps():
 
 def case_runs():
     # Run 2's ref_sof word is offered straight after run 1's image and must be
-    # held until run 2 starts. A core reset in run 2's fourth row ends it, the
-    # next two rows are dropped, and run 3 starts from its own image.
+    # held until run 2 starts. Run 2 is requested in run 1's last row, and a
+    # row 32 cycles later is dropped and holds the start back until its last
+    # beat. A core reset in run 2's fourth row ends it, the next two rows are
+    # dropped, and run 3 starts from its own image. Run 4's ref_sof word
+    # arrives as the fill restarts, and its web drifts up by 1.5 rows per row.
     case = Case("runs", 105)
-    images = [texture(seed, rows) for seed, rows in ((1105, 10), (1205, 9), (1305, 10))]
+    images = [texture(seed, rows) for seed, rows in ((1105, 10), (1205, 9), (1305, 10), (1405, 8))]
     truths = [steady(2.0, 0.5, 0.3, 0.0), steady(-3.0, -0.25, 0.6, 0.125), steady(0.5, 0.25, 0.1, 0.0)]
 
     # run 1
     edge = start_run(case, 0, number=1, init_pos=(2.0, 0.3), init_drift=(0.5, 0.0))
     case.image(images[0], edge + WRITE_SETTLE)
     first = edge + WRITE_SETTLE + 700
-    last = rows_at(case, images[0], [first + ROW_PERIOD * k for k in range(6)], truths[0])
-    case.read(last - 300, hm.REG_RUN, 0xFFF, expect=0x101)
+    starts = [first + ROW_PERIOD * k for k in range(6)]
+    last = rows_at(case, images[0], starts, truths[0])
+    case.read(starts[4] + 300, hm.REG_RUN, 0xFFF, expect=0x101)
 
     # run 2, whose first word waits in the fill's input buffer
-    run_write = last + 100
+    run_write = starts[5] + 100
     start_run(case, run_write - 2 * ACCESS_SPACING, number=2, init_pos=(-3.0, 0.6), init_drift=(-0.25, 0.125))
-    case.read(last - 240, hm.REG_ROW_COUNT, expect=6 | 10 << 16)
-    case.image(images[1], 0, pacing=lambda row, word: run_write + WRITE_SETTLE if row or word else 0)
-    case.read(run_write + 300, hm.REG_RUN, 0xFFF, expect=0x902)
-    first = run_write + WRITE_SETTLE + 900
+    case.read(run_write + ACCESS_SPACING, hm.REG_ROW_COUNT, expect=6 | 10 << 16)
+
+    # The dropped row carries a second cam_sol, which starts no row, and the
+    # run may start only after its last beat.
+    dropped = last + 1 + hm.MIN_LINE_GAP
+    case.row(dropped, scan_row(images[0], 6, truths[0](6), case.generator), extra_sol=(200,))
+    case.read(dropped + 60, hm.REG_RUN, 0xFFF, expect=0x302)
+    run_start = dropped + hm.ROW_BEATS
+    case.image(images[1], 0, pacing=lambda row, word: run_start + 100 if row or word else 0)
+    case.read(run_start + 300, hm.REG_RUN, 0xFFF, expect=0x902)
+    case.read(run_start + 360, hm.REG_ROWS_DROPPED, 0xFFFF, expect=1)
+    first = run_start + 1000
     starts = [first + ROW_PERIOD * k for k in range(6)]
     rows_at(case, images[1], starts[:4], truths[1])
     reset_edge = starts[3] + 300
@@ -460,12 +474,38 @@ def case_runs():
     edge = start_run(case, starts[5] + 700, number=3, init_drift=(0.25, 0.0))
     case.image(images[2], edge + WRITE_SETTLE)
     first = edge + WRITE_SETTLE + 700
-    last = rows_at(case, images[2], [first + ROW_PERIOD * k for k in range(5)], truths[2])
+    starts = [first + ROW_PERIOD * k for k in range(5)]
+    last = rows_at(case, images[2], starts, truths[2])
     case.reset_edge = reset_edge
+
+    # Run 4 is requested in run 3's last row and starts 64 cycles after it,
+    # while the fill waits for more of run 3's image. Its ref_sof word is
+    # offered at the edge at which the fill restarts, one edge after the
+    # model's run start, so the word transfers in the restart cycle. The
+    # outcome is the same a few edges either way, which the check with a
+    # later run start confirms.
+    run_write = starts[4] + 100
+    start_run(case, run_write - 2 * ACCESS_SPACING, number=4, init_pos=(0.0, 5.75), init_drift=(0.25, -1.5))
+    case.read(run_write + ACCESS_SPACING, hm.REG_ROW_COUNT, expect=5 | 10 << 16)
+    case.read(run_write + 2 * ACCESS_SPACING, hm.REG_NOT_RESIDENT, 0xFFFF, expect=0)
+    run_start = last + hm.RUN_START_IDLE
+    case.image(images[3], run_start + RESTART_DELAY, pacing=lambda row, word: run_start + 100 if row or word else 0)
+
+    # A drift of -1.5 rows per row takes the scan back up the reference by
+    # half a row per row, so the lowest row needed falls. Base stays, and the
+    # segments that need a retired row are not resident. The bow keeps the
+    # middle of the web resident.
+    def drifting_up(k):
+        def shift(pixel):
+            across = pixel / hm.ROW_PIXELS
+            return 0.25 + 0.25 * k, 4.25 - 1.5 * k + 2.4 * across * (1 - across)
+        return shift
+    first = run_start + 1800
+    last = rows_at(case, images[3], [first + ROW_PERIOD * k for k in range(5)], drifting_up)
     finish(case, last + hm.LATENCY, [
-        (hm.REG_ROW_COUNT, 0xFFFFFFFF, 5 | 10 << 16),
+        (hm.REG_ROW_COUNT, 0xFFFFFFFF, 5 | 8 << 16),
         (hm.REG_ROWS_DROPPED, 0xFFFF, 2),
-        (hm.REG_NOT_RESIDENT, 0xFFFF, 0),
+        (hm.REG_NOT_RESIDENT, 0xFFFF, 22),
         (hm.REG_REF_FRAMING, 0xFFFF, 0),
     ])
     return case
@@ -514,11 +554,17 @@ def case_resets_traffic():
     case.row(starts[3], scan_row(images[0], 3, truths[0](3), case.generator), length=reset_edge - starts[3] + 1)
     after = reset_edge + CORE_RESET + 3
     case.core_reset(reset_edge, CORE_RESET)
-    case.row(after, scan_row(images[0], 4, truths[0](4), case.generator))
+
+    # A cam_sol beat at the last edge of the reset must be ignored. The row
+    # in the first cycle after it is dropped, and the cam_sol on its last
+    # beat starts no row, so exactly one row is counted. A block that left
+    # reset one edge early would count two.
+    case.beat(after - 1, 1, 1, 0, 0x5A5A5A5A)
+    case.row(after, scan_row(images[0], 4, truths[0](4), case.generator), extra_sol=(hm.ROW_BEATS - 1,))
     case.read(after - 1, hm.REG_GAIN, 0xFFFF, expect=0x4040)
     case.read(after + 100, hm.REG_RUN, 0xFFF, expect=0)
-    case.read(after + 200, hm.REG_ROWS_DROPPED, 0xFFFF, expect=1)
-    run_write = after + hm.ROW_BEATS + 200
+    case.read(after + hm.ROW_BEATS + 60, hm.REG_ROWS_DROPPED, 0xFFFF, expect=1)
+    run_write = after + hm.ROW_BEATS + 300
     pause_reference(case, reset_edge, run_write + WRITE_SETTLE)
 
     # run 2 discards the rest of image 1 while it seeks ref_sof
@@ -667,8 +713,11 @@ def inject(case, row_start, segment, mask):
 
 
 def case_secded():
-    # Single flips in a data bit and a check bit, then double flips, on
-    # segments whose state is well away from zero shift.
+    # A double flip in segment 1, which takes segment 0's word, then single
+    # flips in a data bit and a check bit and double flips in segments 33, 0
+    # and 47, on segments whose state is well away from zero shift. The flip
+    # in segment 1 moves pos_x by 4 pixels, so a replacement from its own
+    # word would show.
     case = Case("secded", 108)
     image = texture(1108, 26)
     truth = steady(3.0, 0.5, 1.3, 0.25, bow=2.0)
@@ -679,6 +728,7 @@ def case_secded():
     last = rows_at(case, image, starts, truth)
 
     injections = [
+        (1, 1, 1 << 6 | 1 << 58),        # pos_x bit 6 and a check bit
         (3, 20, 1 << 3),                 # pos_x bit 3
         (5, 0, 1 << 62),                 # check bit
         (7, 33, 1 << 30 | 1 << 45),      # pos_y and var_y bits
@@ -691,7 +741,7 @@ def case_secded():
         case.read(starts[row + 1] + 8 * segment + 100, hm.REG_INJECT_CTRL, 0x100, expect=0)
     finish(case, last + hm.LATENCY, [
         (hm.REG_ECC_CORRECTED, 0xFFFF, 2),
-        (hm.REG_ECC_UNCORRECTABLE, 0xFFFF, 3),
+        (hm.REG_ECC_UNCORRECTABLE, 0xFFFF, 4),
         (hm.REG_NOT_RESIDENT, 0xFFFF, 0),
     ])
     return case
