@@ -29,6 +29,7 @@ CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json 
 
 .PHONY: synth floorplan-plan floorplan place place-report place-image cts route gds signoff
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
+.PHONY: test model-test cases-check bench
 
 # FLOW STAGES
 synth:
@@ -71,8 +72,23 @@ gds: route
 signoff: gds
 	$(SIGNOFF) run signoff/huallaga_reg.toml
 
+# VERIFICATION
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# The committed cases must be what the generator writes.
+cases-check:
+	mkdir -p build
+	python3 model/generate_cases.py > build/cases.log
+	git diff --exit-code --stat -- tests/cases
+
+bench:
+	$(SIGNOFF) run signoff/huallaga_reg.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/bench
+
+test: model-test cases-check bench
+
 # CI
-ci: ci-flow
+ci: test ci-flow
 
 # CI FLOW
 # Through global and detailed placement, then the flow's own checks, the floorplan
