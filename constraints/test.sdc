@@ -12,4 +12,9 @@ if {$mode eq "func"} {
 } else {
   set_input_delay -max [expr {0.3 * $clk_period}] -clock clk [get_ports {scan_en test_mode}]
   set_input_delay -min 0.0 -clock clk [get_ports {scan_en test_mode}]
+  # Flow mode only: scan_en and test_mode change at the shift clock's pace, about
+  # five core periods, so their trees are sized for that and not for 135 MHz.
+  set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
+  # Flow mode only: hold stays at the launch edge.
+  set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]
 }

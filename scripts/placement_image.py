@@ -59,4 +59,4 @@ for index, kind in enumerate(["die", "cells", "flops", "macros", "keepouts"]):
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(out, 1300, 1000)
+view.save_image(out, 800, 615)
