@@ -90,9 +90,7 @@ puts $rpt ""
 
 # WORST PATHS
 # Logic depth counts the cell outputs between launch and capture.
-puts $rpt [format "%-8s %-6s %-60s %s" slack depth startpoint endpoint]
-set ends [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
-foreach path_end $ends {
+proc path_depth {path_end} {
   set depth -1
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -100,7 +98,13 @@ foreach path_end $ends {
       incr depth
     }
   }
-  puts $rpt [format "%-8.3f %-6d %-60s %s" [get_property $path_end slack] $depth \
+  return $depth
+}
+
+puts $rpt [format "%-8s %-6s %-60s %s" slack depth startpoint endpoint]
+set ends [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
+foreach path_end $ends {
+  puts $rpt [format "%-8.3f %-6d %-60s %s" [get_property $path_end slack] [path_depth $path_end] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 puts $rpt ""
@@ -124,7 +128,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   if {[dict exists $groups $key]} {
     dict set groups $key [lreplace [dict get $groups $key] 1 1 [expr {[lindex [dict get $groups $key] 1] + 1}]]
   } else {
-    dict set groups $key [list [get_property $path_end slack] 1 \
+    dict set groups $key [list [get_property $path_end slack] 1 [path_depth $path_end] \
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
 }
@@ -132,10 +136,10 @@ set rows {}
 dict for {key value} $groups {
   lappend rows [list $key {*}$value]
 }
-puts $rpt [format "%-44s %-9s %-10s %s" units worst endpoints "worst path"]
+puts $rpt [format "%-44s %-9s %-10s %-6s %s" units worst endpoints depth "worst path"]
 foreach row [lsort -real -index 1 $rows] {
-  lassign $row key slack count start end
-  puts $rpt [format "%-44s %-9.3f %-10d %s -> %s" $key $slack $count $start $end]
+  lassign $row key slack count depth start end
+  puts $rpt [format "%-44s %-9.3f %-10d %-6d %s -> %s" $key $slack $count $depth $start $end]
 }
 close $rpt
 
