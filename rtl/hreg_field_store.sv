@@ -131,16 +131,19 @@ module hreg_field_store (
   // READ RETURN
   logic       returning;
   logic [5:0] returning_segment;
+  logic       checking;
   logic       data_valid;
   logic [5:0] data_segment;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       returning <= 1'b0;
+      checking <= 1'b0;
       data_valid <= 1'b0;
     end else begin
       returning <= memory_enable && !memory_write;
-      data_valid <= returning;
+      checking <= returning;
+      data_valid <= checking;
     end
   end
 
@@ -154,7 +157,11 @@ module hreg_field_store (
   end
 
   // DECODER
+  // The syndrome is registered and the correction is applied a cycle later
+  // to the same word. The pins' register still holds it then, because no
+  // access follows a read for six cycles.
   logic [6:0]  syndrome;
+  logic [6:0]  syndrome_q;
   logic [56:0] decoded;
   logic        single_error;
   logic        double_error;
@@ -163,12 +170,15 @@ module hreg_field_store (
     assign syndrome[check] = ^(read_data_q[56:0] & row_mask[check]) ^ read_data_q[57 + check];
   end
 
-  for (genvar position = 0; position < 57; position++) begin : correct
-    assign decoded[position] = read_data_q[position] ^ (syndrome == column_code[position]);
+  always_ff @(posedge clk) begin
+    syndrome_q <= syndrome;
+    single_error <= ^syndrome;
+    double_error <= syndrome != 7'd0 && !(^syndrome);
   end
 
-  assign single_error = ^syndrome;
-  assign double_error = syndrome != 7'd0 && !single_error;
+  for (genvar position = 0; position < 57; position++) begin : correct
+    assign decoded[position] = read_data_q[position] ^ (syndrome_q == column_code[position]);
+  end
 
   // REPLACEMENT
   // Segment 0 is replaced from segment 1, which is read after it, so segment
@@ -222,5 +232,8 @@ module hreg_field_store (
       left_decoded <= decoded;
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !(memory_enable && (returning || checking)));
 
 endmodule
