@@ -243,7 +243,7 @@ module hreg_tracker (
   end
 
   // ROW-ABOVE RING
-  // Four entries suffice: the word of segment s+4 lands at edge 8s+24, after
+  // Four entries suffice: the word of segment s+4 lands at edge 8s+25, after
   // both axes have taken segment s in cycles 8s+22 and 8s+23.
   logic [3:0][ENTRY_BITS-1:0] ring;
 
@@ -341,8 +341,8 @@ module hreg_tracker (
     end
   end
 
-  // Steps 2 and 11 load no register of their own.
-  localparam logic [STEPS-1:0] GATED_STEPS = 12'b0111_1111_1011;
+  // Steps 2, 5, 6 and 11 load no register of their own.
+  localparam logic [STEPS-1:0] GATED_STEPS = 12'b0111_1001_1011;
 
   for (genvar index = 0; index < STEPS; index++) begin : step_gate
     if (GATED_STEPS[index]) begin : gate
@@ -359,7 +359,7 @@ module hreg_tracker (
 
   // ROW-ABOVE STATE OF THE SEGMENT
   // Segment 0 re-centres on entry 1 as late as cycle 30, and segment 5
-  // replaces that entry only at edge 32.
+  // replaces that entry only at edge 33.
   logic [ENTRY_BITS-1:0] above_state;
   logic [ENTRY_BITS-1:0] segment_one_state;
 
@@ -416,7 +416,6 @@ module hreg_tracker (
   logic signed [7:0]  above_drift [2];
   logic signed [12:0] measured [2];
   logic [6:0]         prior_var [2];
-  logic signed [11:0] prior_pos [2];
   logic signed [11:0] n_pos [2];
   logic [6:0]         n_var [2];
   logic signed [7:0]  n_drift [2];
@@ -577,8 +576,26 @@ module hreg_tracker (
   logic signed [14:0] kalman_sum;
   logic signed [15:0] error_sum;
 
+  // POSITION OPERANDS OF THE STATE STEP
+  // The priors pass through two registers, so the second one holds the prior
+  // of the axis in STEP_STATE. It and the row-above sum beside it need no
+  // axis select in front of the position sums, which are the longest path
+  // of the update.
+  logic signed [11:0] prior_next;
+  logic signed [11:0] prior_now;
+  logic signed [12:0] above_now;
+
+  always_ff @(posedge gain_result_clk) begin
+    prior_next <= next_prior;
+  end
+
+  always_ff @(posedge apply_result_clk) begin
+    prior_now <= prior_next;
+    above_now <= above_sum[step[STEP_APPLY] ? 1 : 0];
+  end
+
   assign state_axis = step[STEP_STATE];
-  assign kalman_sum = 15'(prior_pos[state_axis]) + 15'($signed(gain_result[22:8]));
+  assign kalman_sum = 15'(prior_now) + 15'($signed(gain_result[22:8]));
   assign kalman_pos = saturate_position(24'(kalman_sum));
   assign recentre_pos = a_zero ? saturate_position(24'(one_sum[state_axis])) : n_pos[state_axis];
   assign recentre_drift = a_zero ? one_drift[state_axis] : n_drift[state_axis];
@@ -587,13 +604,13 @@ module hreg_tracker (
                                : prior_var[state_axis] - apply_result[14:8];
   // The error is summed beside the saturation rather than after it, to keep
   // this step within the cycle.
-  assign error_sum = 16'(prior_pos[state_axis]) + 16'($signed(gain_result[22:8])) - 16'(above_sum[state_axis]);
+  assign error_sum = 16'(prior_now) + 16'($signed(gain_result[22:8])) - 16'(above_now);
 
   always_comb begin
     if (kalman_sum > 15'sd2047) begin
-      position_error = 14'sd2047 - 14'(above_sum[state_axis]);
+      position_error = 14'sd2047 - 14'(above_now);
     end else if (kalman_sum < -15'sd2048) begin
-      position_error = -14'sd2048 - 14'(above_sum[state_axis]);
+      position_error = -14'sd2048 - 14'(above_now);
     end else begin
       position_error = error_sum[13:0];
     end
@@ -648,7 +665,6 @@ module hreg_tracker (
     logic signed [7:0]  above_drift_q;
     logic signed [12:0] measured_q;
     logic [6:0]         prior_var_q;
-    logic signed [11:0] prior_pos_q;
     logic signed [11:0] n_pos_q;
     logic [6:0]         n_var_q;
     logic signed [7:0]  n_drift_q;
@@ -674,10 +690,6 @@ module hreg_tracker (
       prior_var_q <= blend_result[14:8];
     end
 
-    always_ff @(posedge step_clk[STEP_GAIN + LAG]) begin
-      prior_pos_q <= next_prior;
-    end
-
     always_ff @(posedge step_clk[STEP_STATE + LAG]) begin
       n_pos_q <= next_pos;
       n_var_q <= next_var;
@@ -697,7 +709,6 @@ module hreg_tracker (
     assign above_drift[axis] = above_drift_q;
     assign measured[axis] = measured_q;
     assign prior_var[axis] = prior_var_q;
-    assign prior_pos[axis] = prior_pos_q;
     assign n_pos[axis] = n_pos_q;
     assign n_var[axis] = n_var_q;
     assign n_drift[axis] = n_drift_q;
