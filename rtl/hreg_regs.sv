@@ -117,10 +117,9 @@ module hreg_regs #(
   logic [31:0]         command_write_data;
   logic                write_command;
   logic [DECODED-1:0]  write_strobe;
-  logic [31:0]         parameter_read;
-  logic [15:0]         counter_read;
+  logic                read_stage;
+  logic [DECODED-1:0]  read_select;
   logic [31:0]         read_value;
-  logic                read_enable;
   logic                read_clk;
   logic [ADDRESS_INJECT_HI:ADDRESS_GAIN][31:0] parameter_word;
   logic                run_start;
@@ -169,13 +168,17 @@ module hreg_regs #(
   // ACCESS AND ACKNOWLEDGE
   // The acknowledge rises with the read data and is held until the request
   // is seen low. A request that falls before the access gets no acknowledge.
+  // A read is acknowledged one cycle after a write, because its data is
+  // selected over two cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       execute <= 1'b0;
+      read_stage <= 1'b0;
       transfer_acknowledge <= 1'b0;
     end else begin
       execute <= accept;
-      transfer_acknowledge <= request_synced & (execute | transfer_acknowledge);
+      read_stage <= execute & ~command_write;
+      transfer_acknowledge <= request_synced & ((execute & command_write) | read_stage | transfer_acknowledge);
     end
   end
 
@@ -317,41 +320,28 @@ module hreg_regs #(
   end
 
   // READ DATA
-  assign parameter_read = parameter_word[command_address[3:0]];
-  assign counter_read = counter[command_address[2:0]];
-
-  always_comb begin
-    case (command_address)
-      ADDRESS_ID: read_value = {16'h4852, 8'h01, 8'(W)};
-      ADDRESS_RUN: read_value = {20'd0, wait_cam_sof, wait_ref_sof, run_pending, run_active, run_number};
-      ADDRESS_GAIN,
-      ADDRESS_PROC_NOISE,
-      ADDRESS_MEAS_NOISE_X,
-      ADDRESS_MEAS_NOISE_Y,
-      ADDRESS_CONF,
-      ADDRESS_INIT_POS,
-      ADDRESS_INIT_DRIFT,
-      ADDRESS_INIT_VAR,
-      ADDRESS_INJECT_LO,
-      ADDRESS_INJECT_HI: read_value = parameter_read;
-      ADDRESS_INJECT_CTRL: read_value = {23'd0, inject_armed, 2'd0, inject_segment};
-      ADDRESS_ECC_CORRECTED,
-      ADDRESS_ECC_UNCORRECTABLE,
-      ADDRESS_ROWS_DROPPED,
-      ADDRESS_CAM_FRAMING,
-      ADDRESS_REF_FRAMING,
-      ADDRESS_NOT_RESIDENT,
-      ADDRESS_RECENTRED: read_value = {16'd0, counter_read};
-      ADDRESS_ROW_COUNT: read_value = {ref_row_count, row_count};
-      default: read_value = '0;
-    endcase
+  // The address is decoded into one select per register in the cycle of the
+  // access, and the data is selected and held in the next one. Status and
+  // counters are therefore sampled one cycle after the access.
+  always_ff @(posedge clk) begin
+    for (int address = 0; address < DECODED; address++)
+      read_select[address] <= command_address == 8'(address);
   end
 
-  assign read_enable = execute & ~command_write;
+  always_comb begin
+    read_value = ({32{read_select[ADDRESS_ID]}} & {16'h4852, 8'h01, 8'(W)})
+               | ({32{read_select[ADDRESS_RUN]}} & {20'd0, wait_cam_sof, wait_ref_sof, run_pending, run_active, run_number})
+               | ({32{read_select[ADDRESS_INJECT_CTRL]}} & {23'd0, inject_armed, 2'd0, inject_segment})
+               | ({32{read_select[ADDRESS_ROW_COUNT]}} & {ref_row_count, row_count});
+    for (int address = int'(ADDRESS_GAIN); address <= int'(ADDRESS_INJECT_HI); address++)
+      read_value |= {32{read_select[address]}} & parameter_word[address];
+    for (int index = 0; index < COUNTERS; index++)
+      read_value |= {32{read_select[int'(ADDRESS_ECC_CORRECTED) + index]}} & {16'd0, counter[index]};
+  end
 
   hreg_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (read_stage),
     .test_enable (test_mode),
     .gated_clk   (read_clk)
   );

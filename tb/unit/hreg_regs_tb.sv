@@ -289,7 +289,8 @@ module hreg_regs_tb;
       address = u_regs.command_address;
       data = u_regs.command_write_data;
 
-      if (perform && !write) begin
+      // Read data is selected one cycle after the access
+      if (u_regs.read_stage) begin
         model_read_data <= model_read(address);
         if (address >= 8'h10 && address <= 8'h16 && counts[address - 8'h10])
           cover_read_with_increment++;
