@@ -34,7 +34,6 @@ module hreg_sad_array #(
   logic [2:0] next_align;
   logic       select_active;
   logic [2:0] select_beat;
-  logic [4:0] select_offset;                 // a[1:0] + 4j
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,7 +42,6 @@ module hreg_sad_array #(
       next_align    <= '0;
       select_active <= 1'b0;
       select_beat   <= '0;
-      select_offset <= '0;
     end else begin
       first_delay1 <= win_valid && win_first;
       first_delay2 <= first_delay1;
@@ -54,12 +52,35 @@ module hreg_sad_array #(
       if (first_delay2) begin
         select_active <= 1'b1;
         select_beat   <= '0;
-        select_offset <= {3'b000, next_align[1:0]};
       end else if (select_active) begin
         select_active <= select_beat != 3'd7;
         select_beat   <= select_beat + 3'd1;
-        select_offset <= select_offset + 5'd4;
       end
+    end
+  end
+
+  // READ OFFSET COPIES
+  // The read offset a[1:0] + 4j is counted once per window row and buffer
+  // half, so no register drives more than about 170 shifter inputs. Each copy
+  // counts from its own value, which keeps synthesis from merging them.
+  localparam int COPIES = 2;
+
+  logic [4:0] select_offset [3][COPIES];
+
+  for (genvar row = 0; row < 3; row++) begin : g_select_row
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_select_copy
+      logic [4:0] offset;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          offset <= '0;
+        else if (first_delay2)
+          offset <= {3'b000, next_align[1:0]};
+        else if (select_active)
+          offset <= offset + 5'd4;
+      end
+
+      assign select_offset[row][copy] = offset;
     end
   end
 
@@ -117,15 +138,22 @@ module hreg_sad_array #(
 
   // STAGE 1: WINDOW SLICES
   // Byte shifter with the largest step first, which keeps the inner stages narrow.
+  // The lower half of each stage uses select copy 0, the upper half copy 1.
+  localparam int HALF = 8 * (REACH / 2);
+
   logic [8*REACH-1:0] shift_stage [3][6];
   logic [8*SPAN-1:0]  slice [3];
+  logic [8*REACH-1:0] shifted;
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
       shift_stage[row][5] = window_row[row][8*REACH-1:0];
       for (int step = 4; step >= 0; step--) begin
-        shift_stage[row][step] = select_offset[step] ? shift_stage[row][step+1] >> (8 << step)
-                                                     : shift_stage[row][step+1];
+        shifted = shift_stage[row][step+1] >> (8 << step);
+        shift_stage[row][step][HALF-1:0] = select_offset[row][0][step] ? shifted[HALF-1:0]
+                                                                       : shift_stage[row][step+1][HALF-1:0];
+        shift_stage[row][step][8*REACH-1:HALF] = select_offset[row][1][step] ? shifted[8*REACH-1:HALF]
+                                                                             : shift_stage[row][step+1][8*REACH-1:HALF];
       end
     end
   end
@@ -137,14 +165,37 @@ module hreg_sad_array #(
   end
 
   // BEAT DELAY
-  // Beat j of a segment arrives at 8s+j and meets its slice at 8s+8+j.
-  logic [31:0] beat_delay [8];
+  // Beat j of a segment arrives at 8s+j and meets its slice at 8s+8+j. The
+  // last stage is held once per window row, so each copy drives W candidates
+  // instead of 3W. Each copy has its own clock gate, open while a slice is
+  // formed, which also keeps synthesis from merging the copies. Outside those
+  // cycles the pair sums are not accumulated.
+  logic [31:0] beat_delay [7];
+  logic [31:0] beat_row [3];
 
   always_ff @(posedge clk) begin
     beat_delay[0] <= beat_data;
-    for (int stage = 1; stage < 8; stage++) begin
+    for (int stage = 1; stage < 7; stage++) begin
       beat_delay[stage] <= beat_delay[stage-1];
     end
+  end
+
+  for (genvar row = 0; row < 3; row++) begin : g_beat_row
+    logic        beat_clk;
+    logic [31:0] beat;
+
+    hreg_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (select_active),
+      .test_enable (test_mode),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat <= beat_delay[6];
+    end
+
+    assign beat_row[row] = beat;
   end
 
   // STAGE 2: FOUR DIFFERENCES PER CANDIDATE
@@ -168,8 +219,8 @@ module hreg_sad_array #(
   always_ff @(posedge clk) begin
     for (int row = 0; row < 3; row++) begin
       for (int column = 0; column < W; column++) begin
-        partial_low[row*W + column]  <= pair_sum(beat_delay[7][15:0], slice[row][8*column +: 16]);
-        partial_high[row*W + column] <= pair_sum(beat_delay[7][31:16], slice[row][8*column + 16 +: 16]);
+        partial_low[row*W + column]  <= pair_sum(beat_row[row][15:0], slice[row][8*column +: 16]);
+        partial_high[row*W + column] <= pair_sum(beat_row[row][31:16], slice[row][8*column + 16 +: 16]);
       end
     end
   end
