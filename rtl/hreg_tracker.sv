@@ -363,7 +363,28 @@ module hreg_tracker (
   logic [ENTRY_BITS-1:0] above_state;
   logic [ENTRY_BITS-1:0] segment_one_state;
 
-  assign above_state = row_is_first ? {2'b00, initial_state} : ring[update_segment[1:0]];
+  // The entry is picked by a one-hot register of its own rather than by
+  // update_segment, whose wide fan-out made the select the longest path into
+  // the row-above registers.
+  logic [3:0] ring_pick;
+  logic       initial_pick;
+
+  always_ff @(posedge clk) begin
+    if (update_start) begin
+      ring_pick <= row_is_first ? 4'b0000 : 4'b0001 << 2'(row_cycle[4:3] - 2'd2);
+      initial_pick <= row_is_first;
+    end
+  end
+
+  always_comb begin
+    above_state = initial_pick ? {2'b00, initial_state} : '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (ring_pick[entry]) begin
+        above_state = above_state | ring[entry];
+      end
+    end
+  end
+
   assign segment_one_state = row_is_first ? {2'b00, initial_state} : ring[1];
 
   logic [5:0] a_segment;
