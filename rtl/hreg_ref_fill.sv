@@ -32,78 +32,83 @@ module hreg_ref_fill (
 );
 
   logic        fill_active;
+  (* keep *)
+  logic        accepting;         // copy of ref_ready for the fill's own logic
   logic        seeking;
   logic        holding;
-  logic [15:0] next_row;
-  logic [7:0]  next_word;
+  logic [15:0] next_row;          // without the word in fill_write
+  logic [7:0]  next_word;         // without the word in fill_write
+  logic [15:0] row_now;
+  logic [7:0]  word_now;
   logic        buffer_sol;
   logic        fill_last;
 
   logic        transfer;
-  logic        take_first;
-  logic        take_next;
-  logic        hold;
+  logic        advance;
   logic        row_done;
   logic        restart_first;
-  logic        seeking_next;
-  logic        holding_next;
+  logic        word_last;
   logic        retire_above;
   logic [16:0] room;
   logic [16:0] room_retire;
   logic        below_limit;
   logic        below_limit_after;
+  logic        limit_taken;
+  logic        ready_idle;
+  logic        ready_taken;
   logic        ready_next;
 
-  assign transfer = ref_valid & ref_ready;
+  assign transfer = ref_valid & accepting;
 
   // WORD CLASSIFICATION
   // After a run start the fill discards words up to the ref_sof word. A
   // ref_sof word that arrives while filling belongs to the next run, so it
   // stays in the buffer and the port closes until that run starts.
-  assign take_first = transfer & seeking & ref_sof;
-  assign take_next = transfer & ~seeking & ~ref_sof;
-  assign hold = transfer & ~seeking & ref_sof;
-  assign row_done = take_next & (next_word == 8'd255);
+  // While seeking, the counters are zero, so the ref_sof word is written
+  // like any other word and advances the same counter.
+  assign advance = transfer & (seeking ~^ ref_sof);
+
+  // COUNTERS
+  // The counters add the previous edge's word one cycle late, which keeps
+  // their carry chains out of the ref_valid path. The position of the next
+  // word is the counter plus that word.
+  assign word_now = next_word + 8'(fill_write);
+  assign row_now = next_row + 16'(fill_last);
+  assign word_last = word_now == 8'd255;
+  assign row_done = transfer & ~ref_sof & ~seeking & word_last;
 
   // At a run start a held word, or a ref_sof word arriving at that edge,
   // becomes word 0 of row 0.
   assign restart_first = holding | (transfer & ref_sof);
-
-  assign seeking_next = seeking & ~take_first;
-  assign holding_next = holding | hold;
 
   // READY
   // ref_ready is computed from the state after this edge. The limit
   // next_row < max(base, retire_row) + 8 is taken as two comparisons side by
   // side, so the retirement does not pass a maximum before the subtraction.
   assign retire_above = retire_valid & (retire_row > stripe_base);
-  assign room = {1'b0, next_row} - {1'b0, stripe_base};
-  assign room_retire = {1'b0, next_row} - {1'b0, retire_row};
+  assign room = {1'b0, row_now} - {1'b0, stripe_base};
+  assign room_retire = {1'b0, row_now} - {1'b0, retire_row};
 
   assign below_limit = (room[16] | (room[15:3] == '0))
                      | (retire_valid & (room_retire[16] | (room_retire[15:3] == '0)));
   assign below_limit_after = (room[16] | (room[15:0] < 16'd7))
                            | (retire_valid & (room_retire[16] | (room_retire[15:0] < 16'd7)));
+  assign limit_taken = word_last ? below_limit_after : below_limit;
 
-  always_comb begin
-    if (run_start)
-      ready_next = 1'b1;
-    else if (!fill_active)
-      ready_next = 1'b0;
-    else if (seeking_next)
-      ready_next = 1'b1;
-    else if (holding_next)
-      ready_next = 1'b0;
-    else if (row_done)
-      ready_next = below_limit_after;
-    else
-      ready_next = below_limit;
-  end
+  // Both outcomes are prepared from the state and ref_sof, so ref_valid
+  // arrives late and only selects between them.
+  assign ready_idle = fill_active & (seeking | (~holding & below_limit));
+  assign ready_taken = fill_active & ((seeking & (~ref_sof | (~holding & below_limit)))
+                                    | (~seeking & ~holding & ~ref_sof & limit_taken));
+  assign ready_next = run_start | (transfer ? ready_taken : ready_idle);
 
   // FILL STATE
+  // ref_ready drives only its port and the copy carries the internal load.
+  // The copy is kept so that synthesis does not merge the two flip-flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_ready <= 1'b0;
+      accepting <= 1'b0;
       fill_active <= 1'b0;
       seeking <= 1'b0;
       holding <= 1'b0;
@@ -111,23 +116,18 @@ module hreg_ref_fill (
       next_word <= '0;
     end else begin
       ref_ready <= ready_next;
+      accepting <= ready_next;
       if (run_start) begin
         fill_active <= 1'b1;
         seeking <= ~restart_first;
         holding <= 1'b0;
         next_row <= '0;
-        next_word <= restart_first ? 8'd1 : 8'd0;
+        next_word <= '0;
       end else begin
-        seeking <= seeking_next;
-        holding <= holding_next;
-        if (take_first) begin
-          next_row <= '0;
-          next_word <= 8'd1;
-        end else if (take_next) begin
-          next_word <= next_word + 8'd1;
-          if (row_done)
-            next_row <= next_row + 16'd1;
-        end
+        seeking <= seeking & ~(transfer & ref_sof);
+        holding <= holding | (transfer & ~seeking & ref_sof);
+        next_word <= word_now;
+        next_row <= row_now;
       end
     end
   end
@@ -136,7 +136,7 @@ module hreg_ref_fill (
   // The buffer loads in every cycle with ref_ready high, so its data input
   // sees no logic from ref_valid. The banks take their write data from it.
   always_ff @(posedge clk) begin
-    if (ref_ready) begin
+    if (accepting) begin
       fill_data <= ref_data;
       buffer_sol <= ref_sol;
     end
@@ -156,9 +156,9 @@ module hreg_ref_fill (
         fill_address <= '0;
         fill_last <= 1'b0;
       end else begin
-        fill_write <= take_first | take_next;
-        fill_bank <= take_first ? 3'd0 : next_row[2:0];
-        fill_address <= take_first ? 8'd0 : next_word;
+        fill_write <= advance;
+        fill_bank <= row_now[2:0];
+        fill_address <= word_now;
         fill_last <= row_done;
       end
     end
