@@ -52,15 +52,13 @@ module hreg_window_fetch #(
   endfunction
 
   logic [15:0]        row_number;     // k of the row in progress, or of the next row between rows
-  logic signed [18:0] above_image;    // -k
-  logic signed [18:0] base_offset;    // base - k
-  logic signed [18:0] rows_offset;    // completed rows - k
+  logic signed [18:0] row_complement; // -k - 1
 
-  logic signed [11:0] limit_above;    // v at or below: all three rows above the image
-  logic signed [11:0] limit_base;     // v at or above: top row not retired
-  logic signed [11:0] limit_rows;     // v at or below: bottom row complete
+  logic signed [11:0] limit_top;      // -k - 1, v below: all three rows above the image
+  logic signed [11:0] limit_first;    // -k, v above: row r-1 inside the image
+  logic signed [11:0] limit_base;     // base - k, v above: top row not retired
+  logic signed [11:0] limit_rows;     // completed rows - k - 1, v below: bottom row complete
   logic               base_zero;
-  logic signed [11:0] limit_image [3];  // v at or above: row r-1+d inside the image
 
   logic               fetch_start;
   logic [5:0]         segment;
@@ -93,11 +91,11 @@ module hreg_window_fetch #(
 
   // ROW LIMITS
   // The stripe bounds are kept relative to k as limits on v, so the check in
-  // the fetch cycle is a few short comparisons. They lag the stripe by one
-  // cycle, which the fill's completed-row count allows for.
-  assign above_image = -$signed({3'b000, row_number});
-  assign base_offset = $signed({3'b000, stripe_base}) + above_image;
-  assign rows_offset = $signed({3'b000, stripe_rows}) + above_image;
+  // the fetch cycle is a few short comparisons. Each limit is one addition
+  // away from k, and the check uses strict or inclusive comparisons to match.
+  // The limits lag the stripe by one cycle, which the fill's completed-row
+  // count allows for.
+  assign row_complement = ~$signed({3'b000, row_number});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,29 +109,23 @@ module hreg_window_fetch #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      limit_above <= -12'sd2;
-      limit_base <= 12'sd1;
-      limit_rows <= -12'sd2;
+      limit_top <= -12'sd1;
+      limit_first <= 12'sd0;
+      limit_base <= 12'sd0;
+      limit_rows <= -12'sd1;
       base_zero <= 1'b1;
-      limit_image[0] <= 12'sd1;
-      limit_image[1] <= 12'sd0;
-      limit_image[2] <= -12'sd1;
     end else if (run_start) begin
-      limit_above <= -12'sd2;
-      limit_base <= 12'sd1;
-      limit_rows <= -12'sd2;
+      limit_top <= -12'sd1;
+      limit_first <= 12'sd0;
+      limit_base <= 12'sd0;
+      limit_rows <= -12'sd1;
       base_zero <= 1'b1;
-      limit_image[0] <= 12'sd1;
-      limit_image[1] <= 12'sd0;
-      limit_image[2] <= -12'sd1;
     end else begin
-      limit_above <= clamp_limit(above_image - 19'sd2);
-      limit_base <= clamp_limit(base_offset + 19'sd1);
-      limit_rows <= clamp_limit(rows_offset - 19'sd2);
+      limit_top <= clamp_limit(row_complement);
+      limit_first <= clamp_limit(row_complement + 19'sd1);
+      limit_base <= clamp_limit($signed({3'b000, stripe_base}) - $signed({3'b000, row_number}));
+      limit_rows <= clamp_limit($signed({3'b000, stripe_rows}) + row_complement);
       base_zero <= stripe_base == '0;
-      limit_image[0] <= clamp_limit(above_image + 19'sd1);
-      limit_image[1] <= clamp_limit(above_image);
-      limit_image[2] <= clamp_limit(above_image - 19'sd1);
     end
   end
 
@@ -145,13 +137,12 @@ module hreg_window_fetch #(
   assign segment = beat_index[8:3];
   assign offset_v = 12'(pred_v);
 
-  assign resident = (offset_v <= limit_above)
-                  | (((offset_v >= limit_base) | base_zero) & (offset_v <= limit_rows));
+  assign resident = (offset_v < limit_top)
+                  | (((offset_v > limit_base) | base_zero) & (offset_v < limit_rows));
 
-  always_comb begin
-    for (int d = 0; d < 3; d++)
-      rows_in_image[d] = offset_v >= limit_image[d];
-  end
+  assign rows_in_image[0] = offset_v > limit_first;
+  assign rows_in_image[1] = offset_v > limit_top;
+  assign rows_in_image[2] = offset_v >= limit_top;
 
   // FIRST WORD AND BANKS
   assign offset_h = 11'(pred_h) - 11'(H);
