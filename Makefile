@@ -14,8 +14,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
-# The dev variant runs the flow on a netlist kept under build/flow/dev, with the
-# committed SRAM wrappers, while the RTL body is not in yet.
+# VARIANT=dev runs the flow on trial RTL of one's own under build/flow/dev/rtl,
+# with the committed SRAM wrappers, to try flow changes on a smaller netlist.
 ifeq ($(VARIANT),dev)
 ORFS += VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(FLOW_WORK)/dev/rtl/*.sv)) $(wildcard $(CURDIR)/rtl/hreg_sram_*.sv)"
 endif

@@ -19,6 +19,20 @@ proc output_net {inst} {
   return $net
 }
 
+# A port buffer placed at its pin; detailed placement legalizes it.
+proc port_buffer {name input output bterm} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  set core [$block getCoreArea]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # SCAN FLOPS BY DOMAIN
 set domain_of [scan_domains $scan_masters]
 set flops [dict keys $domain_of]
@@ -99,18 +113,26 @@ foreach {domain count} $chain_domains {
       utl::error FLW 924 "Chain $chain_index has no scan_in or scan_out port."
     }
 
-    # The chain starts behind the input port's buffer, where there is one.
+    # The chain starts behind the input port's buffer, and one is added where
+    # the port had no loads for buffer_ports to see.
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_in_$chain_index"]
       $scan_in connect $previous
     }
+    set buffered 0
     foreach load [$previous getITerms] {
       set master [[[$load getInst] getMaster] getName]
       if {[$load isInputSignal] && [string match sg13g2_buf_* $master]} {
         set previous [[[$load getInst] findITerm X] getNet]
+        set buffered 1
         break
       }
+    }
+    if {!$buffered} {
+      set inner [odb::dbNet_create $block "scan_in_${chain_index}_buffered"]
+      port_buffer "scan_in_buffer_$chain_index" $previous $inner $scan_in
+      set previous $inner
     }
 
     foreach inst $chain {
@@ -118,30 +140,27 @@ foreach {domain count} $chain_domains {
       set previous [output_net $inst]
     }
 
-    # The output port's buffer or the port itself takes the last flip-flop, and
-    # the tie cell that held scan_out low goes.
-    set port_net [$scan_out getNet]
-    set driver [driver_of $port_net]
-    set tied NULL
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      set input [[$driver getInst] findITerm A]
-      set tied [$input getNet]
-      $input disconnect
-      $input connect $previous
-    } else {
-      set tied $port_net
-      $scan_out disconnect
-      $scan_out connect $previous
-    }
+    # scan_out leaves its tie cell for a buffer of its own behind the last
+    # flip-flop, which keeps the port's load off the functional net.
+    set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
-      set tie_driver [driver_of $tied]
-      if {$tie_driver ne "NULL" && [string match sg13g2_tie* [[[$tie_driver getInst] getMaster] getName]]} {
-        if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
-          odb::dbInst_destroy [$tie_driver getInst]
-          odb::dbNet_destroy $tied
-        }
-      }
+      $scan_out disconnect
     }
+    while {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+      set driver [driver_of $tied]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(tie|buf_)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $tied
+      set tied $next
+    }
+    set outer [odb::dbNet_create $block "scan_out_${chain_index}_buffered"]
+    $scan_out connect $outer
+    port_buffer "scan_out_buffer_$chain_index" $previous $outer $scan_out
 
     lappend report "chain $chain_index $domain [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
     incr chain_index

@@ -92,7 +92,9 @@ work.
 The floorplan check passed (804 checks). Its test target, with bank 4 set to
 R180 in a copy of the settings, failed as it should with three findings. The
 flow checks failed on a copy of the constraints without the output delays of
-the stream ports (96 unconstrained endpoints) and flagged a name that matched
-nothing (``STA-0366``). The early sign-off run passed ``sdc``,
+the stream ports (96 unconstrained endpoints), flagged a name that matched
+nothing (``STA-0366``), and failed a copy of the placement with bank 4 turned
+to R180 (orientation, outline, ``check_placement`` and 196 supply pin shapes
+without a via). The early sign-off run passed ``sdc``,
 ``constrained`` and ``exceptions`` once each reset exception had its own
 comment and the scan ports had a functional-mode budget.

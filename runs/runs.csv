@@ -3,3 +3,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-22-first-placement,repair_design,-11.829,-3322.491,-0.615,,,1509668
 2026-12-22-first-placement,detailed placement,-11.511,-3151.772,-0.615,,,1509668
 2026-12-22-first-placement,detailed placement with one repair_timing (estimate),-1.649,-149.757,,,,1526239
+2026-12-22-ci-rehearsal,global placement,-239.060,-150455.399,-0.646,,,1462726
+2026-12-22-ci-rehearsal,detailed placement,-10.021,-3002.751,-0.663,,,1535481
