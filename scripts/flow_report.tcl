@@ -71,6 +71,77 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set band_density [expr {100.0 * $band_area / (($band_x1 - $band_x0) * ($band_y1 - $band_y0))}]
 
+# REGISTERS AT THE SRAM PINS
+# Flip-flops that an SRAM output feeds, or that drive an SRAM input through
+# buffers at most, measured from the macro's pin edge.
+proc flop_behind {net} {
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_buf_} $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+set pin_registers {}
+set pin_register_lines {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set distances {}
+  set read_distances {}
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match *BIST* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set flops {}
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+          lappend flops [$load getInst]
+        }
+      }
+    } else {
+      lappend flops [flop_behind $net]
+    }
+    foreach flop $flops {
+      if {$flop eq "NULL"} {
+        continue
+      }
+      lassign [$flop getLocation] x y
+      lappend distances [microns [expr {abs($y - $edge)}]]
+      if {[$iterm isOutputSignal]} {
+        lappend read_distances [microns [expr {abs($y - $edge)}]]
+      }
+    }
+  }
+  set far [llength [lmap distance $distances {expr {$distance > 110.0 ? 1 : [continue]}}]]
+  lappend pin_register_lines [format "  %-40s %5d registers, %4d beyond 110 um, farthest %.1f um, read data farthest %.1f um" \
+    [string map {\\ {}} [$inst getName]] [llength $distances] $far [tcl::mathfunc::max 0 {*}$distances] \
+    [tcl::mathfunc::max 0 {*}$read_distances]]
+  lappend pin_registers {*}$distances
+}
+set pin_registers [lsort -real $pin_registers]
+set registers_near 0
+foreach distance $pin_registers {
+  if {$distance <= 110.0} {
+    incr registers_near
+  }
+}
+
 # TIMING
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -84,6 +155,11 @@ puts $rpt [format "cell area %.0f um2, macro area %.0f um2, core area %.0f um2" 
 puts $rpt [format "utilization %.2f %%" $utilization]
 puts $rpt [format "band density %.2f %%" $band_density]
 puts $rpt [format "cells in keep-outs %d" $keepout_cells]
+if {[llength $pin_registers]} {
+  puts $rpt [format "registers at SRAM pins %d, within 110 um of the pin edge %d, median %.1f um, farthest %.1f um" \
+    [llength $pin_registers] $registers_near [lindex $pin_registers [expr {[llength $pin_registers] / 2}]] [lindex $pin_registers end]]
+  puts $rpt [join $pin_register_lines "\n"]
+}
 puts $rpt [format "setup WNS %.3f ns, TNS %.3f ns" $setup_wns $setup_tns]
 puts $rpt [format "hold WNS %.3f ns" $hold_wns]
 puts $rpt ""
