@@ -26,7 +26,7 @@ set_timing_derate -late -net_delay 1.05
 set crossing_bound [expr {min($clk_period, $reg_clk_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# Hold across the crossing is meaningless between asynchronous clocks; the bound above stays.
+# No hold check across the crossing, since the clocks are asynchronous. The bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Same for the other direction.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -19,7 +19,7 @@ proc output_net {inst} {
   return $net
 }
 
-# A port buffer placed at its pin; detailed placement legalizes it.
+# A port buffer at its pin, which detailed placement then legalizes.
 proc port_buffer {name input output bterm} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
