@@ -95,12 +95,21 @@ ci: test ci-flow
 # targets and the early sign-off run on the placed database.
 ci-flow: place flow-checks check-floorplan test-check-floorplan early
 
+# The three modes are checked side by side, each in a session of its own.
 flow-checks:
+	pids=""; for mode in flow func shift; do \
+	  rm -f $(LOGS)/3_checks_$$mode.log; \
+	  HREG_MODE=$$mode CHECK_ODB=$(RESULTS)/3_place.odb CHECK_DIR=$(REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 2 -log $(LOGS)/3_checks_$$mode.log scripts/flow_checks.tcl > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for mode in flow func shift; do \
-	  HREG_MODE=$$mode CHECK_ODB=$(RESULTS)/3_place.odb CHECK_DIR=$(REPORTS) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) \
-	    -log $(LOGS)/3_checks_$$mode.log scripts/flow_checks.tcl || exit 1; \
-	  if grep -E '\[WARNING STA-' $(LOGS)/3_checks_$$mode.log; then echo "SDC warnings in mode $$mode"; exit 1; fi; \
-	done
+	  grep -E '^(FAIL|flow checks)' $(LOGS)/3_checks_$$mode.log; \
+	  grep -q "flow checks: passed in mode $$mode" $(LOGS)/3_checks_$$mode.log || status=1; \
+	  if grep -E '\[WARNING STA-' $(LOGS)/3_checks_$$mode.log; then echo "SDC warnings in mode $$mode"; status=1; fi; \
+	done; \
+	exit $$status
 
 early:
 	$(SIGNOFF) run signoff/huallaga_reg.toml --early $(RESULTS)/3_place.odb
