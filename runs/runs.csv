@@ -5,3 +5,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-22-first-placement,detailed placement with one repair_timing (estimate),-1.649,-149.757,,,,1526239
 2026-12-22-ci-rehearsal,global placement,-239.060,-150455.399,-0.646,,,1462726
 2026-12-22-ci-rehearsal,detailed placement,-10.021,-3002.751,-0.663,,,1535481
+2026-12-22-committed-rtl-placement,global placement,-136.785,-124380.709,-0.644,,,1438817
+2026-12-22-committed-rtl-placement,repair_design,-13.595,-2272.451,-0.644,,,1516296
+2026-12-22-committed-rtl-placement,detailed placement,-13.224,-2216.636,-0.644,,,1516296
+2026-12-22-committed-rtl-placement,detailed placement with one repair_timing (estimate),-1.095,-71.563,-0.644,,,1533868
