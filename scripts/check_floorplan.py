@@ -14,6 +14,7 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT_RATIO = 1.3
 ASPECT_TOLERANCE = 0.02
 BAND_DENSITY_CEILING_PCT = 70.0
+PARTIAL_TOLERANCE_PCT = 5.0
 ORIENTATIONS = {
     "bank0": "R0", "bank1": "R0", "bank2": "R0", "bank3": "R0",
     "bank4": "MX", "bank5": "MX", "bank6": "MX", "bank7": "MX",
@@ -134,6 +135,13 @@ def check_design(checks, settings, plan, placed, global_placed):
                       f"design: {macro['role']} at {instance['box']}, plan gives {macro['box']}")
     checks.expect(len(placed["macros"]) == len(plan["macros"]), f"design: {len(placed['macros'])} macros")
     checks.expect(placed["keepout_cells"] == 0, f"design: {placed['keepout_cells']} cells in the SRAM keep-outs")
+    names = sorted(blockage["name"] for blockage in plan["partial_blockages"])
+    channels = sum(1 for name in names if name.startswith("channel"))
+    checks.expect("spine" in names and channels == 2, f"plan: partial blockages {names}, target the spine and two channels")
+    for blockage in global_placed["partial_blockages"]:
+        checks.expect(blockage["density_pct"] <= blockage["limit_pct"] + PARTIAL_TOLERANCE_PCT,
+                      f"design: {blockage['density_pct']:.1f}% of cells under the {blockage['name']} blockage "
+                      f"at global placement, limit {blockage['limit_pct']}%")
 
     groups = {name: (group["side"], group["layer"]) for group in settings["pins"] for name in group["names"]}
     for pin in placed["pins"]:

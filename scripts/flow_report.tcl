@@ -66,6 +66,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cell density under each partial blockage of the plan.
+set partial_items {}
+foreach entry $floorplan_partial_blockages {
+  lassign $entry name density box
+  lassign $box px0 py0 px1 py1
+  set covered 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set dx [expr {min([microns [$cell xMax]], $px1) - max([microns [$cell xMin]], $px0)}]
+    set dy [expr {min([microns [$cell yMax]], $py1) - max([microns [$cell yMin]], $py0)}]
+    if {$dx > 0 && $dy > 0} {
+      set covered [expr {$covered + $dx * $dy}]
+    }
+  }
+  set free [expr {($px1 - $px0) * ($py1 - $py0)}]
+  foreach macro $floorplan_macros {
+    lassign [lindex $macro 4] mx0 my0 mx1 my1
+    set dx [expr {min($mx1, $px1) - max($mx0, $px0)}]
+    set dy [expr {min($my1, $py1) - max($my0, $py0)}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free - $dx * $dy}]
+    }
+  }
+  foreach keepout $floorplan_hard_blockages {
+    lassign $keepout kx0 ky0 kx1 ky1
+    set dx [expr {min($kx1, $px1) - max($kx0, $px0)}]
+    set dy [expr {min($ky1, $py1) - max($ky0, $py0)}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free - $dx * $dy}]
+    }
+  }
+  lappend partial_items [json::write object name [json::write string $name] limit_pct $density \
+    density_pct [expr {100.0 * $covered / max($free, 1.0)}]]
+}
+
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -366,6 +404,7 @@ set facts [json::write object \
   utilization_pct $utilization \
   band_density_pct $band_density \
   keepout_cells $keepout_cells \
+  partial_blockages [json::write array {*}$partial_items] \
   setup_wns_ns $setup_wns \
   setup_tns_ns $setup_tns \
   hold_wns_ns $hold_wns \
