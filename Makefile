@@ -124,7 +124,8 @@ test-check-floorplan:
 	  sys.stdout.write(re.sub(r'(role = \"bank4\"(?:\n.*?){4}\norientation = )\"MX\"', r'\1\"R180\"', text))" \
 	  > $(OBJECTS)/bad/floorplan.toml
 	grep -q 'R180' $(OBJECTS)/bad/floorplan.toml
-	! python3 scripts/check_floorplan.py --settings $(OBJECTS)/bad/floorplan.toml $(CHECK_FLOORPLAN_ARGS)
+	! python3 scripts/check_floorplan.py --settings $(OBJECTS)/bad/floorplan.toml $(CHECK_FLOORPLAN_ARGS) > $(OBJECTS)/bad/check.log
+	grep 'bank4 has orientation R180' $(OBJECTS)/bad/check.log
 
 # Any other stage or target of the flow, for example make orfs-3_3_place_gp
 orfs-%:
