@@ -19,20 +19,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -spacing 33.8 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# SRAM GRIDS
-# The SRAM supply pins run upright on Metal4, and Metal5 stripes of each macro's
-# own join them to the TopMetal1 stripes above. A stripe every 15.12 um crosses
-# the VDDARRAY! pins of a bank or the scan delay (73 um or more) and leaves Metal5
-# over them to signals. The field store's VDDARRAY! pins are 19 um long, so it
-# takes a stripe every 7.56 um.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
+# SRAM GRID
+# The SRAM supply pins run upright on Metal4. Metal5 stripes of their own, at a
+# pitch that crosses the shortest VDDARRAY! pin (19 um on the field store), join
+# them to the TopMetal1 stripes above.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
   -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 30.24 -spacing 13.12 -offset 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.12 -spacing 5.56 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
-
-define_pdn_grid -name field_sram -macro -cells {RM_IHPSG13_1P_64x64_c2_bm_bist} \
-  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid field_sram -layer Metal5 -width 2.0 -pitch 15.12 -spacing 5.56 -offset 2.0
-add_pdn_connect -grid field_sram -layers {Metal4 Metal5}
-add_pdn_connect -grid field_sram -layers {Metal5 TopMetal1}
