@@ -9,4 +9,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-22-committed-rtl-placement,repair_design,-13.595,-2272.451,-0.644,,,1516296
 2026-12-22-committed-rtl-placement,detailed placement,-13.224,-2216.636,-0.644,,,1516296
 2026-12-22-committed-rtl-placement,detailed placement with one repair_timing (estimate),-1.095,-71.563,-0.644,,,1533868
-2026-12-22-trial-global-route,global route (trial, before the clock tree),,,,3065,,1533868
+2026-12-22-trial-global-route,global route trial before the clock tree,,,,3065,,1533868
