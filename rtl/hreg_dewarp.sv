@@ -45,21 +45,36 @@ module hreg_dewarp #(
   localparam int NW = (W + 45) / 8;
   localparam logic signed [14:0] COLUMN_LIMIT = 15'(128 * NW - 17);
 
-  // The shift stage handles beat b in cycle b+38, one cycle after the tracker
-  // has state s+1 on its outputs for the second half of segment s.
-  localparam logic [5:0] START_DELAY = 6'd37;
+  // The aligned word of beat b is on the ports in cycle b+L-1. Counted back
+  // over the vertical and horizontal blends, the store's read port, the
+  // request and the position stage, the shift stage takes beat b in cycle
+  // b+37. Beat 8s+4 is the first to need state s+1, which the tracker shows
+  // from cycle 8s+41, so the read port can't take another cycle unless L
+  // grows.
+  localparam int L = 44;
+  localparam int STORE_LATENCY = 2;            // dw_pix in cycle t+2 for a request in t
+  localparam logic [5:0] START_DELAY = 6'(L - 6 - STORE_LATENCY);
 
   // BEAT COUNTER OF THE SHIFT STAGE
+  // hold_end marks the beats that hold the end state of the row, the first
+  // half of segment 0 and the second half of segment 63. It forces 62 bits
+  // of the shift stage, so it is registered with the beat, in one copy per
+  // axis that synthesis keeps.
   logic [5:0] start_count;
   logic       active;
   logic [8:0] beat;
+  logic [1:0] hold_end;                        // x, y
   logic [2:0] slot;                            // s mod 6
+  logic [8:0] beat_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign beat_next = beat + 9'd1;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_count <= '0;
       active      <= 1'b0;
       beat        <= '0;
+      hold_end    <= 2'b11;
       slot        <= '0;
     end else begin
       if (beat_first) begin
@@ -69,11 +84,13 @@ module hreg_dewarp #(
       end
 
       if (start_count == 6'd1) begin
-        active <= 1'b1;
-        beat   <= '0;
-        slot   <= '0;
+        active   <= 1'b1;
+        beat     <= '0;
+        hold_end <= 2'b11;
+        slot     <= '0;
       end else if (active) begin
-        beat <= beat + 9'd1;
+        beat     <= beat_next;
+        hold_end <= {2{beat_next[2] ? beat_next[8:3] == 6'd63 : beat_next[8:3] == 6'd0}};
         if (beat == 9'd511) begin
           active <= 1'b0;
         end
@@ -110,28 +127,37 @@ module hreg_dewarp #(
     end
   end
 
+  // The shift stage takes the meta of its segment from a register, loaded
+  // with the slot at edge 8s+45 for segment s+1. Its meta is in the slot
+  // from edge 8s+10, and segment s+7 overwrites it only at edge 8s+58.
+  logic signed [5:0] offset_now;
+  logic signed [9:0] v_now;
+
+  always_ff @(posedge clk) begin
+    if (start_count == 6'd1) begin
+      offset_now <= meta_offset[0];
+      v_now      <= meta_v[0];
+    end else if (active && beat[2:0] == 3'd7) begin
+      offset_now <= meta_offset[(slot == 3'd5) ? 3'd0 : slot + 3'd1];
+      v_now      <= meta_v[(slot == 3'd5) ? 3'd0 : slot + 3'd1];
+    end
+  end
+
   // STATE HOLD
-  // state_current follows the tracker one cycle late. state_previous takes it
-  // at the middle of each segment and holds the segment word for the output.
-  logic signed [11:0] current_x;
-  logic signed [11:0] current_y;
-  logic [4:0]         current_flags;
-  logic [2:0]         current_conf;
+  // The previous state is taken from the tracker's registers in the cycle
+  // before the first beat and at the middle of each segment. It also holds
+  // the segment word for the output.
   logic signed [11:0] previous_x;
   logic signed [11:0] previous_y;
   logic [4:0]         previous_flags;
   logic [2:0]         previous_conf;
 
   always_ff @(posedge clk) begin
-    current_x     <= state_pos_x;
-    current_y     <= state_pos_y;
-    current_flags <= state_flags;
-    current_conf  <= state_conf[7:5];
-    if (active && beat[2:0] == 3'd3) begin
-      previous_x     <= current_x;
-      previous_y     <= current_y;
-      previous_flags <= current_flags;
-      previous_conf  <= current_conf;
+    if (start_count == 6'd1 || (active && beat[2:0] == 3'd3)) begin
+      previous_x     <= state_pos_x;
+      previous_y     <= state_pos_y;
+      previous_flags <= state_flags;
+      previous_conf  <= state_conf[7:5];
     end
   end
 
@@ -142,28 +168,19 @@ module hreg_dewarp #(
 
   // SHIFT STAGE
   // First half of segment s: from state s-1 to state s, second half: from s
-  // to s+1. Either way the step is current - previous. Segment 0 starts and
-  // segment 63 ends on its own state, with the step forced to zero.
+  // to s+1. Either way the step is the tracker's state minus the previous
+  // state. Segment 0 starts and segment 63 ends on its own state, with the
+  // step forced to zero.
   logic               first_half;
-  logic               hold_end;
-  logic signed [11:0] start_x;
-  logic signed [11:0] start_y;
   logic signed [12:0] difference_x;
   logic signed [12:0] difference_y;
   logic [2:0]         ramp_factor;
-  logic signed [5:0]  offset_now;
-  logic signed [9:0]  v_now;
 
   always_comb begin
     first_half   = ~beat[2];
-    hold_end     = first_half ? beat[8:3] == 6'd0 : beat[8:3] == 6'd63;
-    start_x      = (first_half && hold_end) ? current_x : previous_x;
-    start_y      = (first_half && hold_end) ? current_y : previous_y;
-    difference_x = 13'(current_x) - 13'(previous_x);
-    difference_y = 13'(current_y) - 13'(previous_y);
+    difference_x = 13'(state_pos_x) - 13'(previous_x);
+    difference_y = 13'(state_pos_y) - 13'(previous_y);
     ramp_factor  = {first_half, beat[1:0]};
-    offset_now   = meta_offset[slot];
-    v_now        = meta_v[slot];
   end
 
   // 4 step (16 [first half] + 4 j) + 16, from three shifted copies of the step
@@ -176,8 +193,12 @@ module hreg_dewarp #(
     return sum;
   endfunction
 
-  // Per beat: step, ramp, and base = start + 128 (4s - w0) + 64 j, or
-  // start - 16 v vertically.
+  // Per beat: step, ramp, and base = previous + 128 (4s - w0) + 64 j, or
+  // previous - 16 v vertically.
+  // State s+1 reaches this stage only with beat 8s+4, whose ramp is 16 for
+  // any step, so the ramp is built from the step registered one beat
+  // earlier. That step is the current one for every other beat, and only a
+  // subtraction is left behind the long way from the tracker.
   logic signed [12:0] step_x;
   logic signed [12:0] step_y;
   logic signed [17:0] ramp_x;
@@ -202,12 +223,12 @@ module hreg_dewarp #(
   end
 
   always_ff @(posedge clk) begin
-    step_x     <= hold_end ? 13'sd0 : difference_x;
-    step_y     <= hold_end ? 13'sd0 : difference_y;
-    ramp_x     <= hold_end ? 18'sd16 : ramp(difference_x, ramp_factor);
-    ramp_y     <= hold_end ? 18'sd16 : ramp(difference_y, ramp_factor);
-    base_x     <= 14'(start_x) + (14'(offset_now) <<< 7) + 14'({beat[2:0], 6'd0});
-    base_y     <= 15'(start_y) - (15'(v_now) <<< 4);
+    step_x     <= hold_end[0] ? 13'sd0 : difference_x;
+    step_y     <= hold_end[1] ? 13'sd0 : difference_y;
+    ramp_x     <= hold_end[0] ? 18'sd16 : ramp(step_x, ramp_factor);
+    ramp_y     <= hold_end[1] ? 18'sd16 : ramp(step_y, ramp_factor);
+    base_x     <= 14'(previous_x) + (14'(offset_now) <<< 7) + 14'({beat[2:0], 6'd0});
+    base_y     <= 15'(previous_y) - (15'(v_now) <<< 4);
     shift_slot <= slot;
   end
 
@@ -275,6 +296,12 @@ module hreg_dewarp #(
   end
 
   // WINDOW READ
+  // The fractions and flags wait for the two cycles of the store read port.
+  logic [15:0] read_fraction_x;
+  logic [15:0] read_fraction_y;
+  logic        read_valid;
+  logic        read_first;
+  logic        read_segment_start;
   logic [15:0] fetch_fraction_x;
   logic [15:0] fetch_fraction_y;
   logic        fetch_valid;
@@ -283,19 +310,27 @@ module hreg_dewarp #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid          <= 1'b0;
+      read_first          <= 1'b0;
+      read_segment_start  <= 1'b0;
       fetch_valid         <= 1'b0;
       fetch_first         <= 1'b0;
       fetch_segment_start <= 1'b0;
     end else begin
-      fetch_valid         <= locate_valid;
-      fetch_first         <= locate_first;
-      fetch_segment_start <= locate_segment_start;
+      read_valid          <= locate_valid;
+      read_first          <= locate_first;
+      read_segment_start  <= locate_segment_start;
+      fetch_valid         <= read_valid;
+      fetch_first         <= read_first;
+      fetch_segment_start <= read_segment_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_fraction_x <= fraction_x;
-    fetch_fraction_y <= fraction_y;
+    read_fraction_x  <= fraction_x;
+    read_fraction_y  <= fraction_y;
+    fetch_fraction_x <= read_fraction_x;
+    fetch_fraction_y <= read_fraction_y;
   end
 
   // HORIZONTAL BLEND
@@ -338,8 +373,10 @@ module hreg_dewarp #(
   end
 
   always_ff @(posedge clk) begin
-    upper            <= upper_next;
-    lower            <= lower_next;
+    for (int p = 0; p < 4; p++) begin
+      upper[p] <= upper_next[p];
+      lower[p] <= lower_next[p];
+    end
     blend_fraction_y <= fetch_fraction_y;
   end
 
@@ -367,7 +404,7 @@ module hreg_dewarp #(
     !seg_meta_valid || (beat_valid && beat_index[2:0] == 3'd1));
 
   state_in_step : assert property (@(posedge clk) disable iff (!rst_n)
-    !active || state_strobe == (beat[2:0] == 3'd3 && beat[8:3] != 6'd63));
+    !active || state_strobe == (beat[2:0] == 3'd4 && beat[8:3] != 6'd63));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -137,14 +137,18 @@ module hreg_dewarp_tb;
   );
 
   // WINDOW STORE MODEL
-  // Six slots of three rows of NW words. A word written in cycle t is seen by
-  // reads from cycle t+1 on, and read data is registered. A column past the
-  // window returns a poison byte.
+  // Six slots of three rows of NW words. A request in cycle t reads the slot
+  // as it stands in cycle t+1 and returns the pixels in cycle t+2, so a word
+  // written at edge t+1 is already seen. A column past the window returns a
+  // poison byte.
   bit [63:0] store [6][3][NW];
   bit        store_write;
   bit [2:0]  store_slot;
   bit [2:0]  store_word;
   bit [63:0] store_rows [3];
+  bit [2:0]  read_slot;
+  bit [3:0]  read_row;
+  bit [23:0] read_col;
 
   function automatic bit [7:0] store_pixel(int slot, int row, int column);
     if (slot > 5 || column > 8 * NW - 1) begin
@@ -154,15 +158,18 @@ module hreg_dewarp_tb;
   endfunction
 
   always @(posedge clk) begin
+    read_slot <= dw_slot;
+    read_row  <= dw_row;
+    read_col  <= dw_col;
     for (int p = 0; p < 4; p++) begin
       int top;
       int column;
-      top = int'(dw_row[p]);
-      column = int'(dw_col[6*p +: 6]);
-      dw_pix[32*p +: 8]      <= store_pixel(int'(dw_slot), top, column);
-      dw_pix[32*p + 8 +: 8]  <= store_pixel(int'(dw_slot), top, column + 1);
-      dw_pix[32*p + 16 +: 8] <= store_pixel(int'(dw_slot), top + 1, column);
-      dw_pix[32*p + 24 +: 8] <= store_pixel(int'(dw_slot), top + 1, column + 1);
+      top = int'(read_row[p]);
+      column = int'(read_col[6*p +: 6]);
+      dw_pix[32*p +: 8]      <= store_pixel(int'(read_slot), top, column);
+      dw_pix[32*p + 8 +: 8]  <= store_pixel(int'(read_slot), top, column + 1);
+      dw_pix[32*p + 16 +: 8] <= store_pixel(int'(read_slot), top + 1, column);
+      dw_pix[32*p + 24 +: 8] <= store_pixel(int'(read_slot), top + 1, column + 1);
     end
     if (store_write) begin
       for (int r = 0; r < 3; r++) begin

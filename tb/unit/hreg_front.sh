@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/r1}/front_w$width
 mkdir -p "$(dirname "$build")"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+store=${STORE_RTL:-$root/rtl/hreg_window_store.sv}
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module hreg_front_tb -GW=$width -Mdir "$build" \
@@ -18,7 +19,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   "$root/rtl/hreg_ref_fill.sv" \
   "$root/rtl/hreg_window_fetch.sv" \
   "$root/rtl/hreg_bank_array.sv" \
-  "$root/rtl/hreg_window_store.sv" \
+  "$store" \
   "$root/tb/unit/hreg_front_tb.sv" > "$build.log" 2>&1 || { tail -40 "$build.log"; exit 1; }
 
 "$build/Vhreg_front_tb"

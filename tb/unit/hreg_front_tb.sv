@@ -374,7 +374,6 @@ module hreg_front_tb;
   typedef struct {
     int          check;
     int          first_cycle;
-    int          last_cycle;
     logic [63:0] word [3][NW];
   } window_t;
 
@@ -384,7 +383,9 @@ module hreg_front_tb;
   int           meta_w0;
   int           meta_v;
   int           meta_slot;
-  window_t      slot_window [6][2];
+  window_t      slot_window [6];
+  window_t      window_by_check [int];
+  int           window_slot_by_check [int];
 
   int           cover_resident = 0;
   int           cover_not_resident = 0;
@@ -487,14 +488,13 @@ module hreg_front_tb;
     end
 
     // The previous window of this slot must have been stable through 8s+52.
-    if (slot_window[slot][0].first_cycle != NEVER)
-      check(t + 5 >= slot_window[slot][0].check + 53, "slot rewritten before its window's cycle 52");
-    slot_window[slot][1] = slot_window[slot][0];
-    slot_window[slot][1].last_cycle = t + 4;
+    if (slot_window[slot].first_cycle != NEVER)
+      check(t + 5 >= slot_window[slot].check + 53, "slot rewritten before its window's cycle 52");
     window.check = t;
     window.first_cycle = t + 4 + NW;
-    window.last_cycle = NEVER;
-    slot_window[slot][0] = window;
+    slot_window[slot] = window;
+    window_by_check[t] = window;
+    window_slot_by_check[t] = slot;
   endtask
 
   // MODEL STEP AT EACH EDGE
@@ -684,62 +684,71 @@ module hreg_front_tb;
   end
 
   // DEWARP PORT
+  // A request in cycle t is read in cycle t+1 and returns the pixels in
+  // cycle t+2. The window checked in cycle c is read in cycles c+40 to c+47,
+  // whatever the request's slot.
+  localparam int DEWARP_LATENCY = 2;
+  localparam int DEWARP_FIRST = 40;
+
   typedef struct {
     int          cycle;
-    logic [2:0]  slot;
     logic [3:0]  row;
     logic [23:0] col;
   } dewarp_request_t;
 
-  dewarp_request_t dewarp_previous = '{cycle: -1, slot: 0, row: 0, col: 0};
+  dewarp_request_t dewarp_pending [DEWARP_LATENCY];
 
-  function automatic int window_at(int slot, int t);
-    for (int n = 0; n < 2; n++)
-      if (slot_window[slot][n].first_cycle != NEVER && t >= slot_window[slot][n].first_cycle && t <= slot_window[slot][n].last_cycle)
-        return n;
+  // Check cycle of the window read in cycle t, or -1
+  function automatic int window_read_at(int t);
+    for (int c = t - DEWARP_FIRST - 7; c <= t - DEWARP_FIRST; c++)
+      if (window_by_check.exists(c))
+        return c;
     return -1;
   endfunction
 
+  initial
+    for (int d = 0; d < DEWARP_LATENCY; d++)
+      dewarp_pending[d] = '{cycle: -1, row: 0, col: 0};
+
   always @(negedge clk) begin
     int t;
-    int n;
+    int c;
+    dewarp_request_t request;
     t = cyc;
 
-    // Result of the previous cycle's request
-    if (rst_n && dewarp_previous.cycle == t - 1) begin
-      n = window_at(dewarp_previous.slot, dewarp_previous.cycle);
-      if (n >= 0) begin
+    request = dewarp_pending[DEWARP_LATENCY-1];
+    if (rst_n && request.cycle == t - DEWARP_LATENCY) begin
+      c = window_read_at(request.cycle + 1);
+      if (c >= 0) begin
         logic [127:0] expected;
         for (int p = 0; p < 4; p++) begin
           int column;
           int top;
           logic [64*NW-1:0] row_bytes [3];
-          column = dewarp_previous.col[6*p +: 6];
-          top = dewarp_previous.row[p];
+          column = request.col[6*p +: 6];
+          top = request.row[p];
           for (int d = 0; d < 3; d++)
             for (int i = 0; i < NW; i++)
-              row_bytes[d][64*i +: 64] = slot_window[dewarp_previous.slot][n].word[d][i];
+              row_bytes[d][64*i +: 64] = window_by_check[c].word[d][i];
           expected[32*p +: 8] = row_bytes[top][8*column +: 8];
           expected[32*p + 8 +: 8] = row_bytes[top][8*(column+1) +: 8];
           expected[32*p + 16 +: 8] = row_bytes[top + 1][8*column +: 8];
           expected[32*p + 24 +: 8] = row_bytes[top + 1][8*(column+1) +: 8];
         end
         dewarp_checks++;
-        check(dw_pix === expected, $sformatf("dw_pix slot %0d: %h, expected %h", dewarp_previous.slot, dw_pix, expected));
+        check(dw_pix === expected, $sformatf("dw_pix of the window checked in cycle %0d: %h, expected %h", c, dw_pix, expected));
       end
     end
 
-    // New request, mostly on a slot whose window is complete
-    dw_slot = 3'($urandom_range(0, 5));
-    for (int tries = 0; tries < 4 && window_at(dw_slot, t) < 0; tries++)
-      dw_slot = 3'($urandom_range(0, 5));
+    // New request, with the slot of the window it reads
+    c = window_read_at(t + 1);
+    dw_slot = (c >= 0) ? 3'(window_slot_by_check[c]) : 3'($urandom_range(0, 5));
     dw_row = 4'($urandom);
     for (int p = 0; p < 4; p++)
       dw_col[6*p +: 6] = 6'($urandom_range(0, 8 * NW - 2));
-    dewarp_previous.cycle = t;
-    dewarp_previous.slot = dw_slot;
-    dewarp_previous.row = dw_row;
-    dewarp_previous.col = dw_col;
+    for (int d = DEWARP_LATENCY - 1; d > 0; d--)
+      dewarp_pending[d] = dewarp_pending[d-1];
+    dewarp_pending[0] = '{cycle: t, row: dw_row, col: dw_col};
   end
 
   // CAMERA STIMULUS
@@ -819,8 +828,7 @@ module hreg_front_tb;
     void'($urandom(7));
     fill_tables();
     for (int s = 0; s < 6; s++) begin
-      slot_window[s][0].first_cycle = NEVER;
-      slot_window[s][1].first_cycle = NEVER;
+      slot_window[s].first_cycle = NEVER;
     end
 
     // Reset, then a row without a run

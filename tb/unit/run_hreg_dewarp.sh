@@ -1,6 +1,6 @@
 #!/bin/sh
 set -e
-out=build/r4/unit
+out=${BUILD_DIR:-build/r4}/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 dewarp=${DEWARP_RTL:-rtl/hreg_dewarp.sv}
 mkdir -p $out
@@ -8,8 +8,8 @@ mkdir -p $out
 verilator --lint-only -Wall --top-module hreg_dewarp $dewarp
 verilator --lint-only -Wall --top-module hreg_out_stream rtl/hreg_out_stream.sv
 
-# W = 13 covers the seven-word window
-for width in 9 13; do
+# W = 7 is the design's width, W = 13 covers the seven-word window
+for width in 7 9 13; do
   verilator --binary --timing --assert -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
     --top-module hreg_dewarp_tb -GW=$width --Mdir $out/obj_w$width -o hreg_dewarp_tb \
     tb/unit/hreg_dewarp_tb.sv $dewarp rtl/hreg_scan_delay.sv rtl/hreg_out_stream.sv rtl/hreg_sram_delay.sv \
