@@ -162,9 +162,18 @@ up to 558 um away, since the fill data is shared by all eight banks.
    u_bank_array.g_bank[6].u_bank.u_sram       139 registers,   64 beyond 110 um, farthest 557.8 um, read data farthest 74.0 um
    u_field_store.u_sram.u_sram                 84 registers,   56 beyond 110 um, farthest 302.4 um, read data farthest 71.8 um
 
+Repeat
+------
+
+``make ci-flow`` from a clean copy of commit 80b6bfb (same RTL, grid as
+here) passed in 17:57: placement, the flow checks in three modes, the
+floorplan check and its test, and the early sign-off run (``sdc``,
+``constrained``, ``exceptions``). It gave the same figures to the last
+digit: 77,106 cells and 56.35% at global placement, -13.224 ns and
+-2,216.636 ns after detailed placement.
+
 Not run
 -------
 
 Clock tree, timing and hold repair in the flow, global routing and the fast
-corner. ``make early`` stops on the two lists of open items
-(``tb/pending`` and ``signoff/pending``).
+corner.
