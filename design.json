@@ -39,6 +39,7 @@
     "plusargs": [
       "+case=workload",
       "+case=residues",
+      "+case=long_run",
       "+case=drift_limits",
       "+case=runs",
       "+case=gaps",

@@ -102,6 +102,7 @@ class Case:
         self.camera_rows = []
         self.end = None
         self.truth = {}                  # processed-row start -> shift function
+        self.base_reached = None         # lowest stripe base that the run must reach
 
     # camera
     def row(self, start, pixels, sof=False, invalid=(), extra_sol=(), truth=None, length=hm.ROW_BEATS):
@@ -205,6 +206,10 @@ def evaluate(case):
         compare(case.name, nominal, hm.simulate(stimulus, WIDTH, delay), f"delay {delay}", stimulus.accesses)
     compare(case.name, nominal, hm.simulate(stimulus, WIDTH, NOMINAL_DELAY, run_start_slack=3),
             "a later run start", stimulus.accesses)
+    if case.base_reached is not None:
+        highest = max((base for _, base in nominal.base_history), default=0)
+        if highest < case.base_reached:
+            raise CaseError(f"{case.name}: base reaches only {highest}, the case needs {case.base_reached}")
     for index, access in enumerate(stimulus.accesses):
         expect = access.expect
         if not access.write and expect is not None and (nominal.reads[index] & access.mask) != expect:
@@ -366,6 +371,38 @@ def case_residues():
     finish(case, last + hm.LATENCY, [
         (hm.REG_NOT_RESIDENT, 0xFFFF, 0),
         (hm.REG_ROW_COUNT, 0x0000FFFF, 34),
+    ])
+    return case
+
+
+def case_long_run():
+    # Vertical drift of half a row per row, the steady limit, for 172 rows.
+    # Base passes 256 after row 168, which sets bit 8 of the retired row, and
+    # only then may the fill write reference row 263 onwards. The image holds
+    # two rows more than the fill may take by the end, so the fill stops on
+    # the stripe limit and not on the source. The first row is centred on
+    # row 4, the highest start from which row 1's rows are filled before the
+    # first retirement.
+    case = Case("long_run", 112)
+    rows = 172
+    image = texture(1112, 270)
+
+    def truth(k):
+        def shift(pixel):
+            across = pixel / hm.ROW_PIXELS
+            shift_x = 2.0 + 6.0 * math.sin(2 * math.pi * k / 90) + 4 * across * (1 - across)
+            return shift_x, 4.03 + 0.5 * k
+        return shift
+    edge = start_run(case, 0, init_pos=(2.5, 3.53), init_drift=(0.4375, 0.5))
+    case.image(image, edge + WRITE_SETTLE)
+    first = edge + WRITE_SETTLE + 1700
+    starts = [first + ROW_PERIOD * k for k in range(rows)]
+    last = rows_at(case, image, starts, truth)
+    case.base_reached = 256
+    finish(case, last + hm.LATENCY, [
+        (hm.REG_NOT_RESIDENT, 0xFFFF, 0),
+        (hm.REG_RECENTRED, 0xFFFF, 0),
+        (hm.REG_ROW_COUNT, 0x0000FFFF, rows),
     ])
     return case
 
@@ -898,8 +935,9 @@ def case_registers():
     return case
 
 
-CASE_BUILDERS = [case_workload, case_residues, case_drift_limits, case_gaps, case_runs, case_resets_traffic,
-                 case_resets_transfer, case_secded, case_lost_segment, case_underrun_framing, case_registers]
+CASE_BUILDERS = [case_workload, case_residues, case_long_run, case_drift_limits, case_gaps, case_runs,
+                 case_resets_traffic, case_resets_transfer, case_secded, case_lost_segment, case_underrun_framing,
+                 case_registers]
 
 
 def build(builder):
