@@ -48,4 +48,21 @@ export PLACE_DENSITY = 0.58
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(HREG_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/release_blockages.tcl
-export POST_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/place_repair.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree, leaves included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(HREG_ROOT)/flow/cts_sram_clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HREG_ROOT)/flow/cts_repair.tcl
+export HREG_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MAKE_TRACKS = $(HREG_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(HREG_ROOT)/flow/fastroute.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
