@@ -1,14 +1,30 @@
-include = "signoff/huallaga_reg.limits.toml"
+include = ["signoff/huallaga_reg.limits.toml", "signoff/huallaga_reg.sources.toml"]
 design = "design.json"
+patience = 4    # 85,000 cells on 4.2 mm2, on a shared machine
 
-# The flow's last database; -D database=3_place judges the placement early.
+# The flow variant and its last database; -D database=3_place runs the logic and
+# layout checks that need no routing on the placement.
 [vars]
+variant = "main"
 database = "6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/huallaga_reg/main/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/huallaga_reg/main/$database.odb"
-gds = "build/flow/results/ihp-sg13g2/huallaga_reg/main/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/huallaga_reg/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/huallaga_reg/$variant/$database.odb"
+gds = "build/flow/results/ihp-sg13g2/huallaga_reg/$variant/6_final.gds"
+
+# CORNERS
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
 
 # MODES
 [[mode]]
@@ -69,3 +85,11 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+# POWER
+# The chip feeds the block only where its TopMetal2 straps cross the TopMetal1
+# stripes. Those crossings, written by scripts/feed_points.tcl into
+# signoff/huallaga_reg.sources.toml, replace the default feed along every stripe.
+[power]
+mode = "func"
+workload = "case=workload"
