@@ -120,3 +120,12 @@ covers it. Bench runs are named by their ``+case=`` argument.
      - The RUN write carries a run number; a repeat of the current number is
        ignored. Other accesses may repeat harmlessly.
      - ``resets_transfer``
+   * - 14
+     - Found while writing the long bench case: a run that starts at
+       ``v0 = 6`` with half a row per row of drift left 53, 29 and 24
+       segments of rows 1 to 3 not resident in the model, since the stripe
+       starts at ``base = 0`` and no row retires before row 1.
+     - moderate
+     - None in the RTL. The plan states the limit (``v0`` up to 4 at the
+       steady drift limit), and the initial position is set by software.
+     - Model run only. No bench case starts below ``v0 = 4``.

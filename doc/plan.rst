@@ -297,6 +297,13 @@ only once the fill has delivered them, which at one word a cycle takes
 ``v0 = 0``). A row that comes earlier is processed, and the segments whose
 rows are missing are flagged not resident.
 
+The stripe starts at ``base = 0``, and the fill can deliver row 8 only
+after the first retirement. In the model, at the steady limit of half a row
+per row, the first rows find all their rows for ``v0`` up to 4. A run that
+starts at ``v0 = 6`` has 53, 29 and 24 segments of rows 1 to 3 flagged not
+resident until the stripe catches up, so software should start a run with
+``v0`` of 4 or less.
+
 Dewarp
 ------
 
