@@ -27,7 +27,8 @@ CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json \
   --global-placed $(REPORTS)/placed_design_3_3_place_gp.json --placed $(REPORTS)/placed_design_3_5_place_dp.json
 
-.PHONY: synth floorplan-plan floorplan place place-report place-image cts route gds signoff
+.PHONY: synth floorplan-plan floorplan place place-report place-image cts grt route gds signoff
+.PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
 .PHONY: test model-test cases-check bench
 
@@ -46,14 +47,17 @@ floorplan: floorplan-plan
 
 place: floorplan
 	$(ORFS) place
-	$(MAKE) --no-print-directory place-report
+	$(MAKE) --no-print-directory $(REPORTS)/3_place.report
 
-place-report:
+place-report: $(REPORTS)/3_place.report
+
+$(REPORTS)/3_place.report: $(RESULTS)/3_place.odb
 	for stage in 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
 	  HREG_MODE=func REPORT_ODB=$(RESULTS)/$$stage.odb REPORT_STAGE=$$stage REPORT_DIR=$(REPORTS) \
 	  HREG_FLOORPLAN=$(OBJECTS)/floorplan.tcl FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_splash -threads $(NUM_CORES) -log $(LOGS)/$$stage.report.log scripts/flow_report.tcl || exit 1; \
 	done
+	grep -h 'FLW-0931' $(LOGS)/3_*.report.log > $@
 
 place-image:
 	klayout -zz -r scripts/placement_image.py -rd def=$(REPORTS)/3_5_place_dp.def \
@@ -63,14 +67,44 @@ place-image:
 cts: place
 	$(ORFS) cts
 
-route: cts
+grt: cts
+	$(ORFS) grt
+	python3 scripts/congestion_regions.py --plan $(OBJECTS)/floorplan.json --report $(REPORTS)/congestion.rpt \
+	  > $(REPORTS)/congestion_regions.txt || true
+
+route: grt
 	$(ORFS) route
 
 gds: route
 	$(ORFS) finish
 
-signoff: gds
-	$(SIGNOFF) run signoff/huallaga_reg.toml
+# SIGN-OFF
+# The whole run, then the project's own checks of what the command does not
+# judge. Every result is printed, and the target fails if any of them failed.
+feed-points: gds
+	FEED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash scripts/feed_points.tcl
+
+scan-sim:
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v
+
+reset-sim:
+	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/6_final.v
+
+figures:
+	python3 scripts/figures.py --odb $(RESULTS)/6_final.odb --out build/figures --threads $(NUM_CORES)
+
+# Each of the project's checks must reject a broken copy of its input.
+check-bad-inputs:
+	scripts/scan_shift_bad.sh $(RESULTS)/6_final.v
+	scripts/reset_xcheck_bad.sh $(RESULTS)/6_final.v
+
+signoff: feed-points
+	status=0; \
+	$(SIGNOFF) run signoff/huallaga_reg.toml -j $(NUM_CORES) || status=1; \
+	for check in scan-sim reset-sim figures check-bad-inputs; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # VERIFICATION
 model-test:
@@ -83,7 +117,7 @@ cases-check:
 	git diff --exit-code --stat -- tests/cases
 
 bench:
-	$(SIGNOFF) run signoff/huallaga_reg.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/bench
+	$(SIGNOFF) run signoff/huallaga_reg.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/bench
 
 test: model-test cases-check bench
 

@@ -11,7 +11,6 @@ if {$mode ni {func shift flow}} {
 }
 
 source constraints/clocks.sdc
-source constraints/test.sdc
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -23,6 +22,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set port_clock [at_mean_arrival reg_clk]
 
+source constraints/test.sdc
 source constraints/core_ports.sdc
 source constraints/register_port.sdc
 source constraints/scan_ports.sdc

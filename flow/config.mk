@@ -27,6 +27,9 @@ export REMOVE_ABC_BUFFERS = 1
 # The window store is a 5.8 kbit register array by design, above the flow's memory guard.
 export SYNTH_MEMORY_MAX_BITS = 8192
 
+# The kit update bans the delay gates, so hold repair builds its delay from buffers.
+export DONT_USE_CELLS += sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
 # FLOORPLAN
 # The core outline comes from flow/floorplan.py, which sizes it from the synthesized area.
 HREG_OBJECTS = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
@@ -51,10 +54,12 @@ export PRE_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/release_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree, leaves included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 binds the tree, leaves included, and the clock gates
+# are clustered as tightly as the flip-flops. Levels are balanced across the gates,
+# whose subtrees are otherwise deeper than the free flip-flops' tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 300
 export PRE_CTS_TCL = $(HREG_ROOT)/flow/cts_sram_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HREG_ROOT)/flow/cts_repair.tcl

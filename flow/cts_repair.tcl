@@ -5,7 +5,7 @@
 # about 0.8 ns before the flip-flops launch it and meet their hold by clock-to-output.
 set block [ord::get_db_block]
 set advance 0.8
-set branch_delay 0.25
+set branch_delay 0.8
 set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 set ::clock_tree_built 1
@@ -26,11 +26,15 @@ proc clock_tap_candidates {root_name} {
     set pending [lrange $pending 1 end]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      set pin [get_ports [[lindex [$net getBTerms] 0] getName]]
+      set arrival 0.0
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
     } else {
-      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      lassign [[$driver getInst] getLocation] x y
     }
-    lappend candidates [list $net [get_property $pin arrival_max_rise]]
+    lappend candidates [list $net $arrival $x $y]
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -63,7 +67,46 @@ foreach entry $::hreg_sram_clock_pins {
   dict lappend columns $side $iterm
 }
 
-set target [expr {$flop_mean - $advance - $branch_delay}]
+proc sram_pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Taps are looked for near the branch buffer first, so that the wire from the
+# tap adds little, and farther out only where no near tap has the arrival.
+proc nearest_tap {candidates target x y radius} {
+  set best ""
+  set best_error 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) > $radius} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  if {$best_error > 0.1 && $radius < 8 * [[ord::get_db_block] getDbUnitsPerMicron] * 1000} {
+    set farther [nearest_tap $candidates $target $x $y [expr {2 * $radius}]]
+    if {$best eq "" || abs([lindex $farther 1] - $target) < $best_error - 0.05} {
+      return $farther
+    }
+  }
+  return $best
+}
+
+proc column_arrival {pins} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [sram_pin_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set radius [expr {400 * $micron}]
+set branches {}
 foreach side {left right} {
   set pins [dict get $columns $side]
   set sum_x 0
@@ -76,42 +119,58 @@ foreach side {left right} {
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
 
-  set best ""
-  set best_error 1e9
-  foreach candidate $candidates {
-    lassign $candidate net arrival
-    set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-      set best_arrival $arrival
-    }
-  }
-
+  set tap [nearest_tap $candidates [expr {$flop_mean - $advance - $branch_delay}] $x $y $radius]
   set net [odb::dbNet_create $block "hreg_sram_clock_$side"]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $branch_master "hreg_sram_clock_buffer_$side"]
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect [lindex $tap 0]
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr {$x - [$branch_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   foreach iterm $pins {
     $iterm connect $net
   }
-  utl::info FLW 953 [format "SRAM clock branch %s: %d pins from %s (arrival %.3f ns, target %.3f ns)." \
-    $side [llength $pins] [$best getName] $best_arrival $target]
+  dict set branches $side [list $buffer $pins $tap $x $y]
 }
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Each round moves a branch's input to the tap whose arrival makes up the
+# advance still missing or overshot.
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  dict for {side branch} $branches {
+    lassign $branch buffer pins tap x y
+    set error [expr {$flop_mean - [column_arrival $pins] - $advance}]
+    utl::info FLW 953 [format "SRAM clock branch %s, round %d: tap %s at %.3f ns, advance off by %+.3f ns." \
+      $side $round [[lindex $tap 0] getName] [lindex $tap 1] $error]
+    if {abs($error) < 0.05} {
+      continue
+    }
+    set next [nearest_tap $candidates [expr {[lindex $tap 1] + $error}] $x $y $radius]
+    if {[lindex $next 0] eq [lindex $tap 0]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $next 0]
+    dict set branches $side [list $buffer $pins $next $x $y]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # Advance reached
 foreach entry $::hreg_sram_clock_pins {
   set iterm [lindex $entry 0]
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  utl::info FLW 954 [format "%s arrives %.3f ns, %.3f ns ahead of the flip-flops." \
-    [get_full_name $pin] [get_property $pin arrival_max_rise] [expr {$flop_mean - [get_property $pin arrival_max_rise]}]]
+  set arrival [sram_pin_arrival $iterm]
+  utl::info FLW 954 [format "%s/%s arrives %.3f ns, %.3f ns ahead of the flip-flops." \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival [expr {$flop_mean - $arrival}]]
 }
 
 # TIMING REPAIR

@@ -20,11 +20,14 @@ proc output_net {inst} {
 }
 
 # A port buffer at its pin, which detailed placement then legalizes.
-proc port_buffer {name input output bterm} {
+proc port_buffer {name input output bterm {master sg13g2_buf_2} {enable NULL}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $output
+  if {$enable ne "NULL"} {
+    [$buffer findITerm B] connect $enable
+  }
   set core [$block getCoreArea]
   set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
@@ -74,6 +77,12 @@ foreach inst $flops {
 }
 set units [lsort -integer -index 2 $units]
 set units [lsort -integer -index 1 $units]
+
+# SCAN ENABLE
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 926 "The scan_en port has no net."
+}
 
 # CHAINS
 set chain_index 0
@@ -158,9 +167,11 @@ foreach {domain count} $chain_domains {
       odb::dbNet_destroy $tied
       set tied $next
     }
-    set outer [odb::dbNet_create $block "scan_out_${chain_index}_buffered"]
+    # scan_out is gated by scan_en, so that the port stays low in functional mode
+    # as the RTL ties it, whatever the reset state of the chain's last flip-flop.
+    set outer [odb::dbNet_create $block "scan_out_${chain_index}_gated"]
     $scan_out connect $outer
-    port_buffer "scan_out_buffer_$chain_index" $previous $outer $scan_out
+    port_buffer "scan_out_gate_$chain_index" $previous $outer $scan_out sg13g2_and2_1 $scan_enable
 
     lappend report "chain $chain_index $domain [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
     incr chain_index

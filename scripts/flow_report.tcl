@@ -342,7 +342,7 @@ proc scan_successors {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }

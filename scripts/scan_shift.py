@@ -28,6 +28,8 @@ SRAM_MODELS = [
 SCAN_FLOPS = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 FLOPS = re.compile(r"sg13g2_s?dfr\w*_\d+$")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
+# scan_out leaves through an AND with scan_en, which passes the chain while shifting.
+SCAN_OUT_GATES = re.compile(r"sg13g2_and2_\d+$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
@@ -135,7 +137,7 @@ class Netlist:
                     found.append(("port", port, inverted))
             for instance, pin in self.loads.get(net, []):
                 master = self.master(instance)
-                if pin == "A" and BUFFERS.match(master) and self.pin(instance, "X"):
+                if pin == "A" and (BUFFERS.match(master) or (SCAN_OUT_GATES.match(master) and instance.startswith("scan_out_gate_"))) and self.pin(instance, "X"):
                     pending.append((self.pin(instance, "X"), inverted))
                 elif pin == "A" and INVERTERS.match(master) and self.pin(instance, "Y"):
                     pending.append((self.pin(instance, "Y"), inverted ^ 1))
