@@ -91,12 +91,19 @@ reset-sim:
 	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/6_final.v
 
 figures:
-	python3 scripts/figures.py --odb $(RESULTS)/6_final.odb --out build/figures --threads $(NUM_CORES)
+	python3 scripts/figures.py --odb $(RESULTS)/6_final.odb --floorplan $(OBJECTS)/floorplan.json \
+	  --out $(REPORTS) --threads $(NUM_CORES)
 
 # Each of the project's checks must reject a broken copy of its input.
 check-bad-inputs:
 	scripts/scan_shift_bad.sh $(RESULTS)/6_final.v
 	scripts/reset_xcheck_bad.sh $(RESULTS)/6_final.v
+	mkdir -p build/figures-bad
+	python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); del plan['band']; \
+	  json.dump(plan, open('build/figures-bad/floorplan.json', 'w'))" $(OBJECTS)/floorplan.json
+	! python3 scripts/figures.py --odb $(RESULTS)/6_final.odb --floorplan build/figures-bad/floorplan.json \
+	  --out build/figures-bad > build/figures-bad/figures.log 2>&1
+	grep 'has no band region' build/figures-bad/figures.log
 
 signoff: feed-points
 	status=0; \
