@@ -510,7 +510,7 @@ plus 0.8 ns advance leaves about 2 ns for the register at the pins.
 
 The tree keeps to the kit's fanout limit of 8, and skew among the flip-flops
 at the slow corner is planned at 150 ps or less. Clock gates
-(``sg13g2_slgcp_1`` behind ``hreg_clock_gate``) gate the window-store slots,
+(``sg13g2_slgcp_1`` behind ``hreg_clock_gate``) gate the window store's stages,
 the SAD accumulators, the tracker's state and the register file.
 
 Resets
@@ -542,10 +542,13 @@ Design for test
 ---------------
 
 The block is full scan with eight chains. Chains 0 to 6 hold the ``clk``
-flip-flops, about 1,300 each, and chain 7 the ``reg_clk`` ones, so no chain
-mixes clocks. No chain ends on a synchronizer's first stage. The scan ports
-are declared in the RTL with ``scan_out`` tied low, and the flow replaces the
-flip-flops by scan flip-flops and stitches the chains by location. In
+flip-flops, 1,992 or 1,993 each at W = 7, and chain 7 the 80 ``reg_clk``
+ones, so no chain mixes clocks. No chain ends on a synchronizer's first
+stage. The scan ports are declared in the RTL with ``scan_out`` tied low, and
+the flow replaces the flip-flops by scan flip-flops and stitches the chains by
+location. Each ``scan_out`` leaves through an AND with ``scan_en``, so that
+the port stays low in functional mode as in the RTL, whatever the reset state
+of the chain's last flip-flop. In
 ``test_mode`` every clock gate is enabled and the reset synchronizers pass
 their pins straight through. The SRAMs' BIST inputs are tied off and
 ``A_DLY`` and ``B_DLY`` are tied high. In the ``shift`` mode both clocks run
