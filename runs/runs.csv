@@ -10,3 +10,14 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-22-committed-rtl-placement,detailed placement,-13.224,-2216.636,-0.644,,,1516296
 2026-12-22-committed-rtl-placement,detailed placement with one repair_timing (estimate),-1.095,-71.563,-0.644,,,1533868
 2026-12-22-trial-global-route,global route trial before the clock tree,,,,3065,,1533868
+2026-12-23-clock-tree,clock tree 1 (flow mode),0.014,,-2.988,,,
+2026-12-23-clock-tree,clock tree 2 (flow mode),-0.118,-0.894,0.043,,,
+2026-12-23-clock-tree,global route trial Metal2 0.65,,,,1,,
+2026-12-23-clock-tree,global route trial Metal2 0.40,,,,0,,
+2026-12-23-first-full-pass,global placement (func),-66.673,-101153.414,-0.401,,,1418723
+2026-12-23-first-full-pass,repair_design (func),-4.419,-866.854,-0.401,,,1482281
+2026-12-23-first-full-pass,detailed placement with setup repair (func),-0.028,-0.033,-0.437,,,1483305
+2026-12-23-first-full-pass,clock tree (flow mode),-0.071,-0.132,0.049,,,1705527
+2026-12-23-first-full-pass,global route (flow mode),-0.500,-2.270,,0,,1767465
+2026-12-23-first-full-pass,detailed route,,,,,0,1767863
+2026-12-23-first-full-pass,sign-off extracted (func slow; hold worst corner),-3.548,-50.720,-0.604,,522,1767863
