@@ -27,7 +27,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json \
   --global-placed $(REPORTS)/placed_design_3_3_place_gp.json --placed $(REPORTS)/placed_design_3_5_place_dp.json
 
-.PHONY: synth floorplan-plan floorplan place place-report place-image cts grt route gds signoff
+.PHONY: synth floorplan-plan floorplan place place-report place-image layout-image cts grt route gds signoff
 .PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
 .PHONY: test model-test cases-check bench
@@ -63,6 +63,10 @@ place-image:
 	klayout -zz -r scripts/placement_image.py -rd def=$(REPORTS)/3_5_place_dp.def \
 	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_LEF) $(SRAM_LEF)" \
 	  -rd out=$(REPORTS)/3_5_place_dp.png
+
+layout-image:
+	klayout -zz -r scripts/layout_image.py -rd gds=$(RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$(REPORTS)/6_final.png
 
 cts: place
 	$(ORFS) cts
