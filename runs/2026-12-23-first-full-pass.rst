@@ -125,6 +125,36 @@ The project's own checks on the final netlist and database:
    * - bad inputs
      - each of the three checks rejected its broken input
 
+SRAM paths
+----------
+
+We read the SRAM paths with OpenSTA in mode ``func``, placement parasitics
+before the tree and the flow's own SPEF after routing, both corners loaded
+in one session (sign-off loads one at a time).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (worst)
+     - Placed, ideal clocks
+     - Routed, SRAM clock 0.7 to 0.8 ns early
+   * - read, SRAM to its output register, slow
+     - +0.798 ns (field store)
+     - +1.032 ns (field store)
+   * - SRAM input hold, slow
+     - -0.437 ns (bank 4 address)
+     - +0.321 ns (bank 7 address)
+   * - SRAM input hold, fast
+     - -0.199 ns (bank 4 address)
+     - -0.059 ns (bank 0 address)
+   * - SRAM input setup, slow
+     - +4.249 ns (bank 7 write data)
+     - +1.520 ns (bank 7 write data)
+
+The advance turns the slow corner's address hold from a miss into a margin,
+as planned, but leaves the fast corner's bank addresses 59 ps short, where
+the advance is only 0.30 ns.
+
 Routed repair, tried and dropped
 --------------------------------
 
