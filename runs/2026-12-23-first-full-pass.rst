@@ -68,8 +68,10 @@ them, which this commit removes: lock, design, bench, size, coverage,
 mutants, structure, crossings, equiv, gatesim, placement, macros, grid,
 routing, antenna, parasitics, corners, power, ir, lvs, sdc, constrained and
 exceptions. Static IR drop with the 732 feed points at the chip's strap
-crossings was 0.15% on VDD and 0.13% on VSS. LVS treats the SRAMs as the
-kit's black boxes.
+crossings was 0.15% on VDD and 0.13% on VSS, and power over the bench's
+workload run 148.14 mW. LVS treats the SRAMs as the kit's black boxes. The
+run took 115 minutes, the DRC check alone 114, and wrote its main figures to
+``runs/signoff.csv`` (``--record``).
 
 These failed:
 
@@ -94,6 +96,10 @@ These failed:
        the typical corner (236 pins)
      - leaf buffers left in channel C2 far from their flip-flops; the
        reference fill's registers on a branch 1.3 ns late
+   * - drc
+     - 522 violations: NW.b1 (322), NBL.d (160), NBL.c (40)
+     - standard-cell rows cut only 1.0 um from each SRAM, against 1.8 to
+       3.2 um of spacing between the SRAMs' wells and the rows'
    * - rtl
      - 355 of 14,295 registers differ when paired by name
      - synthesis maps ``bank_data`` (8 x 64) as a memory and names its bits
