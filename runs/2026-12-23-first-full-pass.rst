@@ -174,9 +174,45 @@ read back 55 nets whose wires end on off-grid port and SRAM pins
 violations. We stopped it. The stage is not in the flow, and the slack and
 electrical rows stay open.
 
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of 88c2ee8 on six threads ran the
+flow from synthesis to GDS in 2 hours 53 minutes (the detailed router needed
+about 30 iterations to clear its last two violations) and then started the
+whole run. At this record's commit that run had not ended, so it has no
+verdict yet. Its finished checks matched the first pass's pattern, with
+other figures, since its placement differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Clean checkout (88c2ee8)
+   * - setup WNS, func, slow
+     - -3.548 ns (117 endpoints)
+     - -2.391 ns (190 endpoints)
+   * - recovery WNS, slow
+     - -0.312 ns
+     - -0.824 ns
+   * - hold WNS, worst corner
+     - -0.604 ns
+     - -0.272 ns (fast, 166 endpoints)
+   * - slew misses, slow
+     - 392 pins
+     - 513 pins
+   * - port skew, slow
+     - 1.275 ns (fails)
+     - within 0.5 ns (passes)
+   * - clock slew, typical
+     - 669 ps
+     - 536 ps
+
 Not checked
 -----------
 
-- The pass was not repeated, so its run times and figures rest on one run.
+- The stage-by-stage pass was not repeated. The clean-checkout run, on
+  another placement, shows how far its figures move.
 - The clock tree's skew target (150 ps) is far off and was not worked on
   after the second tree.
