@@ -178,8 +178,9 @@ Clean checkout
 --------------
 
 ``make signoff`` from a clean checkout of 88c2ee8 on six threads ran the
-flow from synthesis to GDS in 2 hours 53 minutes (the detailed router needed
-about 30 iterations to clear its last two violations) and then started the
+flow from synthesis to GDS in 2 hours 53 minutes (detailed routing took 1
+hour 44 minutes, and 29 iterations to clear its last two violations) and
+then started the
 whole run. At this record's commit that run had not ended, so it has no
 verdict yet. Its finished checks matched the first pass's pattern, with
 other figures, since its placement differs:
