@@ -26,7 +26,7 @@ module hreg_bank_array (
   logic [1:0]  pin_residue;
   logic [7:0]  data_valid [2];        // read flags of the SRAM output and of the data registers
   logic [1:0]  residue [2];
-  logic [63:0] bank_data [8];         // data registers at the SRAM outputs, no reset
+  logic [63:0] bank_word [8];         // the banks' data registers, as wires
   logic [63:0] pair_word [4];
   logic [1:0]  pair_row0;
   logic [1:0]  pair_row2;
@@ -41,6 +41,7 @@ module hreg_bank_array (
     logic        fill_here;
     logic [7:0]  address;
     logic [63:0] read_data;
+    logic [63:0] bank_data;           // data register at the SRAM output, no reset
 
     assign fill_here = fill_write & (fill_bank == 3'(b));
 
@@ -67,9 +68,11 @@ module hreg_bank_array (
       .read_data  (read_data)
     );
 
+    // One register per bank, so that synthesis keeps it a register and its name.
     always_ff @(posedge clk) begin
-      bank_data[b] <= read_data;
+      bank_data <= read_data;
     end
+    assign bank_word[b] = bank_data;
 
     // The fill writes only rows that no fetch can read.
     assert property (@(posedge clk) disable iff (!rst_n) !(fill_here && read_enable[b]));
@@ -97,8 +100,8 @@ module hreg_bank_array (
   // in one cycle and an AND-OR merges them.
   always_comb begin
     for (int p = 0; p < 4; p++)
-      pair_word[p] = (bank_data[p] & {64{data_valid[1][p]}})
-                   | (bank_data[p + 4] & {64{data_valid[1][p + 4]}});
+      pair_word[p] = (bank_word[p] & {64{data_valid[1][p]}})
+                   | (bank_word[p + 4] & {64{data_valid[1][p + 4]}});
   end
 
   // ROW SELECT
