@@ -173,6 +173,73 @@ foreach entry $::hreg_sram_clock_pins {
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival [expr {$flop_mean - $arrival}]]
 }
 
+# CLOCK FANOUT
+# The tree builder can leave a gated subtree's root buffer with more than the
+# kit's fanout of 8 (16 on the tracker's ring-entry gates in the first full pass).
+# Such a buffer gets two copies of itself, each driving half of its loads, split
+# by position, so that every load keeps the same number of levels.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf* [$master getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set dx [expr {max(1, [lindex [lsort -real -index 1 $loads] end 1] - [lindex [lsort -real -index 1 $loads] 0 1])}]
+    set dy [expr {max(1, [lindex [lsort -real -index 2 $loads] end 2] - [lindex [lsort -real -index 2 $loads] 0 2])}]
+    set key [expr {$dx >= $dy ? 1 : 2}]
+    set loads [lsort -real -index $key $loads]
+    set half [expr {([llength $loads] + 1) / 2}]
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    for {set g 0} {$g < 2} {incr g} {
+      set name "[$inst getName]_split$g"
+      set copy [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block "${name}_net"]
+      $out setSigType CLOCK
+      [$copy findITerm A] connect $net
+      [$copy findITerm X] connect $out
+      set sum_x 0
+      set sum_y 0
+      foreach load [lindex $groups $g] {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $out
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set count [llength [lindex $groups $g]]
+      $copy setLocation [expr {int(($bx + $sum_x / $count) / 2)}] [expr {int(($by + $sum_y / $count) / 2)}]
+      $copy setPlacementStatus PLACED
+    }
+    utl::info FLW 955 "Clock net [$net getName] had [llength $loads] loads: split between two copies of [$inst getName]."
+    incr split
+  }
+  return $split
+}
+split_clock_fanout 8
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that the port budgets
 # follow the tree's arrival.
