@@ -1,8 +1,13 @@
-# SRAM CLOCK BRANCHES
-# Each macro column gets a buffer of its own that drives its SRAM clock pins. Its
-# input is the tree net whose arrival at the slow corner is the flip-flops' mean
-# less the advance and the branch's own delay, so the SRAMs capture their address
-# about 0.8 ns before the flip-flops launch it and meet their hold by clock-to-output.
+# AFTER THE CLOCK TREE
+# In order: clock buffers over the kit's fanout are split, long clock wires are
+# buffered, early subtrees are delayed towards the rest, the SRAM clock branches
+# are hung on the tree, and timing is repaired with the constraints read again.
+#
+# SRAM clock branches: each macro column gets a buffer of its own that drives its
+# SRAM clock pins. Its input is the tree net whose arrival at the slow corner is
+# the flip-flops' mean less the advance and the branch's own delay, so the SRAMs
+# capture their address about 0.8 ns before the flip-flops launch it and meet
+# their hold by clock-to-output.
 set block [ord::get_db_block]
 set advance 0.8
 set branch_delay 0.8
@@ -12,6 +17,98 @@ set ::clock_tree_built 1
 source $::env(HREG_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
+
+# CLOCK FANOUT
+# The tree builder can leave a gated subtree's root buffer with more than the
+# kit's fanout of 8 (16 on the tracker's ring-entry gates in the first full pass).
+# Such a buffer gets two copies of itself, each driving half of its loads, split
+# by position, so that every load keeps the same number of levels.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf* [$master getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set dx [expr {max(1, [lindex [lsort -real -index 1 $loads] end 1] - [lindex [lsort -real -index 1 $loads] 0 1])}]
+    set dy [expr {max(1, [lindex [lsort -real -index 2 $loads] end 2] - [lindex [lsort -real -index 2 $loads] 0 2])}]
+    set key [expr {$dx >= $dy ? 1 : 2}]
+    set loads [lsort -real -index $key $loads]
+    set half [expr {([llength $loads] + 1) / 2}]
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    for {set g 0} {$g < 2} {incr g} {
+      set name "[$inst getName]_split$g"
+      set copy [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block "${name}_net"]
+      $out setSigType CLOCK
+      [$copy findITerm A] connect $net
+      [$copy findITerm X] connect $out
+      set sum_x 0
+      set sum_y 0
+      foreach load [lindex $groups $g] {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $out
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set count [llength [lindex $groups $g]]
+      $copy setLocation [expr {int(($bx + $sum_x / $count) / 2)}] [expr {int(($by + $sum_y / $count) / 2)}]
+      $copy setPlacementStatus PLACED
+    }
+    utl::info FLW 955 "Clock net [$net getName] had [llength $loads] loads: split between two copies of [$inst getName]."
+    incr split
+  }
+  return $split
+}
+split_clock_fanout 8
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# LONG CLOCK WIRES AND BALANCE
+# The tree builder leaves some branches of 0.7 mm and more unbuffered; they made
+# the late group at the SRAM columns. Buffers go only into wires over 800 um,
+# since shorter ones gain less than a buffer's delay. Then subtrees that are
+# early against the 97th percentile of the arrivals get delay buffers
+# (flow/clock_balance.tcl). The step of 0.1 ns is under a buffer's real delay
+# here (0.12 to 0.17 ns at the slow corner), so a subtree can overshoot by up
+# to a step; a step of 0.15 ns added fewer buffers (387 against 635) but left
+# more skew after the tree (562 ps against 527 on the same placement).
+source [file join [file dirname [info script]] clock_balance.tcl]
+repair_clock_nets -max_wire_length 800
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set root_name [lindex [lindex $::hreg_sram_clock_pins 0] 1]
+for {set round 0} {$round < 3} {incr round} {
+  if {![balance_clock_tree $root_name 97 0.1 sg13g2_buf_8 $round]} {
+    break
+  }
+  estimate_parasitics -placement
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 set flop_mean [mean_clock_arrival clk slow]
 utl::info FLW 951 [format "Flip-flop mean clock arrival %.3f ns at the slow corner." $flop_mean]
@@ -172,73 +269,6 @@ foreach entry $::hreg_sram_clock_pins {
   utl::info FLW 954 [format "%s/%s arrives %.3f ns, %.3f ns ahead of the flip-flops." \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival [expr {$flop_mean - $arrival}]]
 }
-
-# CLOCK FANOUT
-# The tree builder can leave a gated subtree's root buffer with more than the
-# kit's fanout of 8 (16 on the tracker's ring-entry gates in the first full pass).
-# Such a buffer gets two copies of itself, each driving half of its loads, split
-# by position, so that every load keeps the same number of levels.
-proc split_clock_fanout {limit} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {![string match sg13g2_buf* [$master getName]]} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $iterm $x $y]
-      }
-    }
-    if {[llength $loads] <= $limit} {
-      continue
-    }
-    lassign [$inst getLocation] bx by
-    set dx [expr {max(1, [lindex [lsort -real -index 1 $loads] end 1] - [lindex [lsort -real -index 1 $loads] 0 1])}]
-    set dy [expr {max(1, [lindex [lsort -real -index 2 $loads] end 2] - [lindex [lsort -real -index 2 $loads] 0 2])}]
-    set key [expr {$dx >= $dy ? 1 : 2}]
-    set loads [lsort -real -index $key $loads]
-    set half [expr {([llength $loads] + 1) / 2}]
-    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
-    for {set g 0} {$g < 2} {incr g} {
-      set name "[$inst getName]_split$g"
-      set copy [odb::dbInst_create $block $master $name]
-      set out [odb::dbNet_create $block "${name}_net"]
-      $out setSigType CLOCK
-      [$copy findITerm A] connect $net
-      [$copy findITerm X] connect $out
-      set sum_x 0
-      set sum_y 0
-      foreach load [lindex $groups $g] {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $out
-        set sum_x [expr {$sum_x + [lindex $load 1]}]
-        set sum_y [expr {$sum_y + [lindex $load 2]}]
-      }
-      set count [llength [lindex $groups $g]]
-      $copy setLocation [expr {int(($bx + $sum_x / $count) / 2)}] [expr {int(($by + $sum_y / $count) / 2)}]
-      $copy setPlacementStatus PLACED
-    }
-    utl::info FLW 955 "Clock net [$net getName] had [llength $loads] loads: split between two copies of [$inst getName]."
-    incr split
-  }
-  return $split
-}
-split_clock_fanout 8
-global_connect
-detailed_placement
-estimate_parasitics -placement
 
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that the port budgets
