@@ -1,19 +1,4 @@
-# CLOCK BALANCE
-# Procedures that the POST_CTS hook uses on the built tree of one clock, with
-# placement parasitics and the slow corner's views loaded.
-#
-# The tree builder balances the gated subtrees against the free one only
-# coarsely: on the first full pass the flip-flops' arrivals spread over 0.82 ns
-# after the tree, with an early group under the tracker's gates and a late group
-# at the SRAM columns behind long wires (runs/2026-12-23-clock-tree.rst).
-# balance_clock_tree adds delay where a whole subtree is early: it walks the tree
-# from the root, and at each net whose latest flip-flop is at least one step
-# ahead of the target it puts buffers in front of the net's loads. Subtrees that
-# hold an SRAM clock pin are walked but never delayed, so the SRAM advance stays
-# as the branch step sets it.
-
-# Children of a clock net: the output nets of the buffers, inverters and clock
-# gates that it drives. Every other load is a sink.
+# TREE WALK
 proc hreg_clock_children {net} {
   set children {}
   set sinks {}
@@ -38,15 +23,12 @@ proc hreg_clock_children {net} {
   return [list $children $sinks]
 }
 
-# The late arrival of the rising edge. The hook's session holds the slow and
-# the fast views, so this is the slow corner's, as the SRAM advance is measured.
+# With both corners loaded, the late arrival is the slow corner's.
 proc hreg_pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
-# Latest flip-flop arrival below each net, and whether an SRAM clock pin lies
-# below it. Fills the arrays named by late and macro; returns the list of
-# flip-flop arrivals.
+# Latest flip-flop below each net, and whether an SRAM lies below it
 proc hreg_clock_scan {net late_name macro_name} {
   upvar 1 $late_name late
   upvar 1 $macro_name macro
@@ -84,8 +66,7 @@ proc hreg_percentile {values pct} {
   return [lindex $sorted $index]
 }
 
-# Buffers in front of a net's loads: the net keeps its driver and the first new
-# buffer, and the last one drives the old loads.
+# DELAY
 proc hreg_delay_net {net count master serial_name} {
   upvar 1 $serial_name serial
   set block [ord::get_db_block]
@@ -94,8 +75,8 @@ proc hreg_delay_net {net count master serial_name} {
     incr serial
     set net_name [$net getName]
     insert_buffer -net [get_nets $net_name] -buffer_cell $master -buffer_name $name -net_name ${name}_net
-    # The new buffer takes the net's driver side or its load side, and the tool
-    # may number its names: both of its nets are marked as clock nets.
+    # insert_buffer may number the names it is given, so the new buffer is
+    # found from the net, and both of its nets are marked as clock nets.
     set inst [[$net getFirstOutput] getInst]
     if {![string match hreg_clock_delay_* [$inst getName]]} {
       foreach iterm [$net getITerms] {
@@ -123,8 +104,7 @@ proc hreg_delay_walk {net added target step late_name macro_name master serial_n
   if {!$macro($name) && $ahead >= 0.75 * $step} {
     set extra [expr {min(4, int(floor($ahead / $step + 0.25)))}]
   }
-  # The children are read before the net is split, since a new buffer takes
-  # the net's loads.
+  # Read the children before the split, because the new buffer takes the loads.
   lassign [hreg_clock_children $net] children sinks
   if {$extra > 0} {
     hreg_delay_net $net $extra $master serial
@@ -135,9 +115,9 @@ proc hreg_delay_walk {net added target step late_name macro_name master serial_n
   }
 }
 
-# One round: returns the number of buffers added. The target is the given
-# percentile of the arrivals in the first round, and stays for the later ones,
-# so that it does not climb with the delays added.
+# ROUND
+# The target is taken in the first round only, so that it does not climb with
+# the delay added. An SRAM's subtree is never delayed, to keep its advance.
 proc balance_clock_tree {root_name pct step master round} {
   global hreg_balance_target
   set root [[ord::get_db_block] findNet $root_name]

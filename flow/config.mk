@@ -73,9 +73,8 @@ export FASTROUTE_TCL = $(HREG_ROOT)/flow/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ELECTRICAL
-# Global route's parasitics read long nets light: the first full pass left 1.2 to
-# 1.3 mm nets on buf_1 and inv_1 drivers at 530 to 560 fF after extraction, against
-# the kit's 300 fF (runs/2026-12-23-first-full-pass.rst). repair_design at placement
-# and global route aims 40% under the limits.
+# Global-route parasitics read long nets light. The first full pass left 1.2 to
+# 1.3 mm nets on buf_1 and inv_1 at 530 to 560 fF after extraction, so repair
+# aims 40% under the cap and slew limits.
 export CAP_MARGIN = 40
 export SLEW_MARGIN = 40

@@ -1,13 +1,8 @@
-# AFTER THE CLOCK TREE
-# In order: clock buffers over the kit's fanout are split, long clock wires are
-# buffered, early subtrees are delayed towards the rest, the SRAM clock branches
-# are hung on the tree, and timing is repaired with the constraints read again.
-#
-# SRAM clock branches: each macro column gets a buffer of its own that drives its
-# SRAM clock pins. Its input is the tree net whose arrival at the slow corner is
-# the flip-flops' mean less the advance and the branch's own delay, so the SRAMs
-# capture their address about 0.8 ns before the flip-flops launch it and meet
-# their hold by clock-to-output.
+# SRAM CLOCK BRANCHES
+# Each macro column gets a buffer of its own that drives its SRAM clock pins. Its
+# input is the tree net whose arrival at the slow corner is the flip-flops' mean
+# less the advance and the branch's own delay, so the SRAMs capture their address
+# about 0.8 ns before the flip-flops launch it and meet their hold by clock-to-output.
 set block [ord::get_db_block]
 set advance 0.8
 set branch_delay 0.8
@@ -19,10 +14,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # CLOCK FANOUT
-# The tree builder can leave a gated subtree's root buffer with more than the
-# kit's fanout of 8 (16 on the tracker's ring-entry gates in the first full pass).
-# Such a buffer gets two copies of itself, each driving half of its loads, split
-# by position, so that every load keeps the same number of levels.
+# The tree builder left some gated roots with 16 loads, over the kit's fanout of
+# 8. Such a buffer gets two copies of itself, each driving half of its loads, so
+# that every load keeps the same number of levels.
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set split 0
@@ -86,14 +80,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # LONG CLOCK WIRES AND BALANCE
-# The tree builder leaves some branches of 0.7 mm and more unbuffered; they made
-# the late group at the SRAM columns. Buffers go only into wires over 800 um,
-# since shorter ones gain less than a buffer's delay. Then subtrees that are
-# early against the 97th percentile of the arrivals get delay buffers
-# (flow/clock_balance.tcl). The step of 0.1 ns is under a buffer's real delay
-# here (0.12 to 0.17 ns at the slow corner), so a subtree can overshoot by up
-# to a step; a step of 0.15 ns added fewer buffers (387 against 635) but left
-# more skew after the tree (562 ps against 527 on the same placement).
+# The tree builder leaves some branches of 0.7 mm and more unbuffered, and they
+# arrive late. Only wires over 800 um get buffers, because shorter ones gain
+# less than a buffer's delay. Subtrees that are early against the 97th
+# percentile then get delay buffers in steps of 0.1 ns. A buffer here takes
+# 0.12 to 0.17 ns, so a subtree can overshoot by a step, but a 0.15 ns step
+# left more skew (562 ps against 527 after the tree).
 source [file join [file dirname [info script]] clock_balance.tcl]
 repair_clock_nets -max_wire_length 800
 global_connect
