@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set advance 0.8
 set branch_delay 0.8
 set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 set ::clock_tree_built 1
 source $::env(HREG_SDC)
@@ -216,8 +217,21 @@ foreach side {left right} {
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr {$x - [$branch_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
+  # One buffer beside each SRAM clock pin, so that the long column net ends on
+  # buffer inputs and the pins see a fast edge.
   foreach iterm $pins {
-    $iterm connect $net
+    set name "hreg_sram_clock_leaf_[string map {. _ [ _ ] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
+    set leaf [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block "${name}_net"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    $iterm connect $leaf_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [[$iterm getInst] getBBox]
+    set offset [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? -10 * $micron : 10 * $micron}]
+    $leaf setLocation [expr {$pin_x - [$leaf_master getWidth] / 2}] [expr {$pin_y + $offset}]
+    $leaf setPlacementStatus PLACED
   }
   dict set branches $side [list $buffer $pins $tap $x $y]
 }
