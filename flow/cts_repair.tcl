@@ -14,6 +14,17 @@ source $::env(HREG_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
 
+# A clock buffer on a net, driving a new clock net of its own
+proc add_clock_buffer {master name input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return [list $buffer $output]
+}
+
 # CLOCK FANOUT
 # The tree builder left some gated roots with 16 loads, over the kit's fanout of
 # 8. Such a buffer gets two copies of itself, each driving half of its loads, so
@@ -52,12 +63,7 @@ proc split_clock_fanout {limit} {
     set half [expr {([llength $loads] + 1) / 2}]
     set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
     for {set g 0} {$g < 2} {incr g} {
-      set name "[$inst getName]_split$g"
-      set copy [odb::dbInst_create $block $master $name]
-      set out [odb::dbNet_create $block "${name}_net"]
-      $out setSigType CLOCK
-      [$copy findITerm A] connect $net
-      [$copy findITerm X] connect $out
+      lassign [add_clock_buffer $master "[$inst getName]_split$g" $net] copy out
       set sum_x 0
       set sum_y 0
       foreach load [lindex $groups $g] {
@@ -221,11 +227,7 @@ foreach side {left right} {
   # buffer inputs and the pins see a fast edge.
   foreach iterm $pins {
     set name "hreg_sram_clock_leaf_[string map {. _ [ _ ] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
-    set leaf [odb::dbInst_create $block $leaf_master $name]
-    set leaf_net [odb::dbNet_create $block "${name}_net"]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $net
-    [$leaf findITerm X] connect $leaf_net
+    lassign [add_clock_buffer $leaf_master $name $net] leaf leaf_net
     $iterm connect $leaf_net
     lassign [$iterm getAvgXY] found pin_x pin_y
     set box [[$iterm getInst] getBBox]
