@@ -513,10 +513,7 @@ branch per macro column, so that the pin sees a fast edge at the end of a
 column-long net.
 
 The tree keeps to the kit's fanout limit of 8, and skew among the flip-flops
-at the slow corner is planned at 150 ps or less. The tree builder balances
-gated subtrees against the free tree only coarsely. After the tree, clock
-wires over 800 um are therefore buffered, and subtrees that arrive early get
-delay buffers towards the 97th percentile of the flip-flops' arrivals. Clock gates
+at the slow corner is planned at 150 ps or less. Clock gates
 (``sg13g2_slgcp_1`` behind ``hreg_clock_gate``) gate the window store's stages,
 the SAD accumulators, the tracker's state and the register file.
 

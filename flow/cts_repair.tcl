@@ -86,29 +86,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# LONG CLOCK WIRES AND BALANCE
-# The tree builder leaves some branches of 0.7 mm and more unbuffered, and they
-# arrive late. Only wires over 800 um get buffers, because shorter ones gain
-# less than a buffer's delay. Subtrees that are early against the 97th
-# percentile then get delay buffers in steps of 0.1 ns. A buffer here takes
-# 0.12 to 0.17 ns, so a subtree can overshoot by a step, but a 0.15 ns step
-# left more skew (562 ps against 527 after the tree).
-source [file join [file dirname [info script]] clock_balance.tcl]
-repair_clock_nets -max_wire_length 800
-global_connect
-detailed_placement
-estimate_parasitics -placement
-set root_name [lindex [lindex $::hreg_sram_clock_pins 0] 1]
-for {set round 0} {$round < 3} {incr round} {
-  if {![balance_clock_tree $root_name 97 0.1 sg13g2_buf_8 $round]} {
-    break
-  }
-  estimate_parasitics -placement
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
 set flop_mean [mean_clock_arrival clk slow]
 utl::info FLW 951 [format "Flip-flop mean clock arrival %.3f ns at the slow corner." $flop_mean]
 
