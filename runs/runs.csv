@@ -21,3 +21,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-first-full-pass,global route (flow mode),-0.500,-2.270,,0,,1767465
 2026-12-23-first-full-pass,detailed route,,,,,0,1767863
 2026-12-23-first-full-pass,sign-off extracted (func slow; hold worst corner),-3.548,-50.720,-0.604,,522,1767863
+2026-12-23-clean-signoff,detailed placement with setup repair (func),0.006,0.000,,,,
+2026-12-23-clean-signoff,clock tree (flow mode),-0.045,-0.508,0.049,,,
+2026-12-23-clean-signoff,global route (flow mode),-0.050,-0.450,,0,,
+2026-12-23-clean-signoff,detailed route,,,,,0,
+2026-12-23-clean-signoff,sign-off extracted (func slow; hold worst corner),-0.889,-25.720,-0.316,,0,1783722
+2026-12-23-clean-signoff,balance trial: global route (flow mode),-0.280,-0.430,,0,,
+2026-12-23-clean-signoff,balance trial: sign-off extracted (func slow; hold worst corner),-1.153,,-0.373,,,
