@@ -67,3 +67,7 @@ max = 544
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+[[goal]]
+figure = "die_area_um2"
+max = 4190000
