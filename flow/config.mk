@@ -26,6 +26,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7407
 export REMOVE_ABC_BUFFERS = 1
 # The window store is a 5.8 kbit register array by design, above the flow's memory guard.
 export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_CANONICALIZE_TCL = $(HREG_ROOT)/flow/synth_memories.tcl
 
 # The kit update bans the delay gates, so hold repair builds its delay from buffers.
 export DONT_USE_CELLS += sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
