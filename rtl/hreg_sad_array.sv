@@ -60,27 +60,58 @@ module hreg_sad_array #(
   end
 
   // READ OFFSET COPIES
-  // The read offset a[1:0] + 4j is counted once per window row and buffer
-  // half, so no register drives more than about 170 shifter inputs. Each copy
-  // counts from its own value, which keeps synthesis from merging them.
-  localparam int COPIES = 2;
+  // Each shifter stage of each window row takes its select bit from one copy
+  // per GROUP bytes. After mapping a select takes about two gate inputs, and
+  // the kit limits fanout to 8, so a copy of 16 selects drives them through
+  // one level of buffers beside its bytes. The copies and the counter that
+  // they follow all load the same next offset, so keep stops synthesis from
+  // merging them back into one broadcast.
+  localparam int GROUP = 2;                  // shifter bytes served by one select copy
 
-  logic [4:0] select_offset [3][COPIES];
+  logic [4:0]       read_offset;             // a[1:0] + 4j
+  logic [4:0]       read_offset_next;
+  logic [REACH-1:0] byte_select [3][5];
+
+  always_comb begin
+    read_offset_next = read_offset;
+    if (first_delay2) begin
+      read_offset_next = {3'b000, next_align[1:0]};
+    end else if (select_active) begin
+      read_offset_next = read_offset + 5'd4;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_offset <= '0;
+    else
+      read_offset <= read_offset_next;
+  end
 
   for (genvar row = 0; row < 3; row++) begin : g_select_row
-    for (genvar copy = 0; copy < COPIES; copy++) begin : g_select_copy
-      logic [4:0] offset;
+    for (genvar step = 0; step < 5; step++) begin : g_select_stage
+      localparam int USED = SPAN + (1 << step) - 1;       // stage output bytes that reach the slice
+      localparam int COPIES = (USED + GROUP - 1) / GROUP;
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-          offset <= '0;
-        else if (first_delay2)
-          offset <= {3'b000, next_align[1:0]};
-        else if (select_active)
-          offset <= offset + 5'd4;
+      for (genvar copy = 0; copy < COPIES; copy++) begin : g_select_copy
+        localparam int FIRST = GROUP * copy;
+        localparam int LAST = (copy == COPIES - 1) ? REACH - 1 : FIRST + GROUP - 1;
+
+        logic offset;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n)
+            offset <= 1'b0;
+          else
+            offset <= read_offset_next[step];
+        end
+
+        for (genvar index = FIRST; index <= LAST; index++) begin : g_byte
+          assign byte_select[row][step][index] = offset;
+        end
       end
-
-      assign select_offset[row][copy] = offset;
     end
   end
 
@@ -138,9 +169,6 @@ module hreg_sad_array #(
 
   // STAGE 1: WINDOW SLICES
   // Byte shifter with the largest step first, which keeps the inner stages narrow.
-  // The lower half of each stage uses select copy 0, the upper half copy 1.
-  localparam int HALF = 8 * (REACH / 2);
-
   logic [8*REACH-1:0] shift_stage [3][6];
   logic [8*SPAN-1:0]  slice [3];
   logic [8*REACH-1:0] shifted;
@@ -150,10 +178,10 @@ module hreg_sad_array #(
       shift_stage[row][5] = window_row[row][8*REACH-1:0];
       for (int step = 4; step >= 0; step--) begin
         shifted = shift_stage[row][step+1] >> (8 << step);
-        shift_stage[row][step][HALF-1:0] = select_offset[row][0][step] ? shifted[HALF-1:0]
-                                                                       : shift_stage[row][step+1][HALF-1:0];
-        shift_stage[row][step][8*REACH-1:HALF] = select_offset[row][1][step] ? shifted[8*REACH-1:HALF]
-                                                                             : shift_stage[row][step+1][8*REACH-1:HALF];
+        for (int index = 0; index < REACH; index++) begin
+          shift_stage[row][step][8*index +: 8] = byte_select[row][step][index] ? shifted[8*index +: 8]
+                                                                                : shift_stage[row][step+1][8*index +: 8];
+        end
       end
     end
   end
