@@ -4,6 +4,9 @@
 source [file join [file dirname [info script]] connect_supplies.tcl]
 
 # SETUP REPAIR
+# The detailed placement step loads the platform's wire model, so the project's
+# is read again first.
+source $::env(LAYER_PARASITICS_FILE)
 # The stock placement stage sizes for slew and load only. Setup is repaired here,
 # before the clock tree, so that the tree starts from a placement that meets the
 # period. Hold waits for the tree.
