@@ -62,7 +62,7 @@ export POST_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/place_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 300
-export PRE_CTS_TCL = $(HREG_ROOT)/flow/cts_sram_clock.tcl
+export PRE_CTS_TCL = $(HREG_ROOT)/flow/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HREG_ROOT)/flow/cts_repair.tcl
 export HREG_SDC = $(SDC_FILE)
