@@ -5,8 +5,10 @@ if {$mode eq "func"} {
   # Functional mode: clock gates follow their enables and resets come from the synchronizers.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode: scan muxes select the chain.
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: scan_en is an input with the shift budget, so that its tree and
+  # the capture cycle with test_mode set are timed at the shift clock.
+  set_input_delay -max [expr {0.3 * $clk_period}] {*}$core_clock [get_ports scan_en]
+  set_input_delay -min 0.0 {*}$core_clock [get_ports scan_en]
   # Shift mode: clock gates are open and the reset pins drive the registers directly.
   set_case_analysis 1 [get_ports test_mode]
 } else {
