@@ -169,9 +169,12 @@ foreach {domain count} $chain_domains {
     }
     # scan_out is gated by scan_en, so that the port stays low in functional mode
     # as the RTL ties it, whatever the reset state of the chain's last flip-flop.
-    set outer [odb::dbNet_create $block "scan_out_${chain_index}_gated"]
+    # The gate is followed by a port buffer like every other output.
+    set gated [odb::dbNet_create $block "scan_out_${chain_index}_gated"]
+    port_buffer "scan_out_gate_$chain_index" $previous $gated $scan_out sg13g2_and2_1 $scan_enable
+    set outer [odb::dbNet_create $block "scan_out_${chain_index}_port"]
     $scan_out connect $outer
-    port_buffer "scan_out_gate_$chain_index" $previous $outer $scan_out sg13g2_and2_1 $scan_enable
+    port_buffer "scan_out_buffer_$chain_index" $gated $outer $scan_out
 
     lappend report "chain $chain_index $domain [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
     incr chain_index
