@@ -31,6 +31,7 @@ CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json 
 .PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
 .PHONY: test model-test cases-check bench
+.PHONY: kit test-banned-cells
 
 # FLOW STAGES
 synth:
@@ -99,7 +100,17 @@ figures:
 	  --out $(REPORTS) --threads $(NUM_CORES)
 
 # Each of the project's checks must reject a broken copy of its input.
-check-bad-inputs:
+# KIT UPDATE
+# The updated kit for the ECO, written from the installed one under build/kit.
+KIT := build/kit
+
+kit:
+	python3 eco/kit_update.py --layer-rc flow/layer_rc.tcl --out $(KIT)
+
+test-banned-cells: kit
+	eco/banned_cells_bad.sh $(RESULTS)/6_final.v $(KIT)
+
+check-bad-inputs: test-banned-cells
 	scripts/scan_shift_bad.sh $(RESULTS)/6_final.v
 	scripts/reset_xcheck_bad.sh $(RESULTS)/6_final.v
 	mkdir -p build/figures-bad
