@@ -26,7 +26,7 @@ proc add_clock_buffer {master name input} {
 }
 
 # CLOCK FANOUT
-# The tree builder left some gated roots with 16 loads, over the kit's fanout of
+# The tree builder can leave a gated root with 16 loads, over the kit's fanout of
 # 8. Such a buffer gets two copies of itself, each driving half of its loads, so
 # that every load keeps the same number of levels.
 proc split_clock_fanout {limit} {
