@@ -28,3 +28,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-clean-signoff,sign-off extracted (func slow; hold worst corner),-0.889,-25.720,-0.316,,0,1783722
 2026-12-23-clean-signoff,balance trial: global route (flow mode),-0.280,-0.430,,0,,
 2026-12-23-clean-signoff,balance trial: sign-off extracted (func slow; hold worst corner),-1.153,,-0.373,,,
+2026-12-23-parasitic-correlation,clean run final netlist: global-route estimate with the platform model (func slow),-0.029,,-0.303,,,
+2026-12-23-parasitic-correlation,clean run final netlist: global-route estimate with flow/layer_rc.tcl (func slow),-0.889,,-0.310,,,
+2026-12-23-parasitic-correlation,clean run final netlist: sign-off SPEF (func slow),-0.889,,-0.316,,,
