@@ -3,10 +3,13 @@ Design review
 
 The plan was reviewed against the requirements before any design work, in
 three independent passes (steady-state operation; limits, errors and mode
-changes; budgets). A second review of the plan added five cases. Each
-finding below comes with a failing case that was worked through the plan by
-hand, the fix that the plan now carries, and the bench run or flow run that
-covers it. Bench runs are named by their ``+case=`` argument.
+changes; budgets). A second review of the plan added five cases. Findings 1
+to 13 each come with a failing case that was worked through the plan by
+hand, and finding 14 came up while the long bench case was written. Later
+findings (15 to 17) came from a read of the landed design and its sign-off
+reports. Each row gives the fix that the design now carries and the bench
+run, flow run or check that covers it. Bench runs are named by their
+``+case=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +132,35 @@ covers it. Bench runs are named by their ``+case=`` argument.
      - None in the RTL. The plan states the limit (``v0`` up to 4 at the
        steady drift limit), and the initial position is set by software.
      - Model run only. No bench case starts below ``v0 = 4``.
+   * - 15
+     - ``scan_en`` was held by case analysis in both sign-off modes, so its
+       tree of about 14,000 scan-enable pins and the capture paths with
+       ``test_mode`` set were timed in neither mode.
+     - serious
+     - In mode ``shift``, ``scan_en`` is an input with the shift budget (30%
+       of the 40 ns shift period) and ``test_mode`` stays 1. Mode ``func``
+       keeps both case values (constraints, test controls).
+     - Sign-off timing of mode ``shift`` (the slack and sdc checks). Pending
+       the next full run, since the clean run of 5765062 predates the change
+       (9e11291).
+   * - 16
+     - The planned size of 31,000 cells was an estimate made before the RTL.
+       W = 7 synthesizes 58,922 logic cells flat (9b82e79), and the plan's
+       core of 3.23 mm2 fell short of the 4.10 mm2 that the synthesized
+       netlist needs (5765062).
+     - moderate
+     - The planned size is what W = 7 synthesizes, per unit and flat, and
+       the core is derived from it (plan, Size and Floorplan).
+     - The size check of sign-off (62,000 planned cells in the limits) and
+       the per-unit table (plan, Size).
+   * - 17
+     - Some flow settings carried the history of a run in their comments (the
+       row halo gave the 522 DRC violations of the first full pass as its
+       reason).
+     - minor
+     - A setting's comment gives only its short reason, and the history is
+       in the run records.
+     - A read of every comment in the 19 committed files under ``flow/`` at
+       9b82e79. No comment names a run. Two reasons still quote a measured
+       figure (the 18% load estimate behind the repair margins and the 501 ps
+       of clock slew behind the clock-gate clones).

@@ -124,11 +124,12 @@ up to ``H - 2`` pixels, one pixel at W = 7: with rounding of the centre it
 keeps the winner at least one column off the window's edge, where the
 parabola can still be fitted. Vertically it may be up to half a row.
 
-W was set after the first synthesis. At W = 9 the block came to 54,642
-cells, far above the planned 31,000, and W = 7 to 51,309 (a plain Yosys
-mapping at the typical corner, without scan or tie cells). The count grows
-with W, so W = 7, the smallest width that the requirements accept, comes
-nearest to the plan.
+W was set after the first synthesis. Before any RTL the plan had estimated
+about 31,000 cells, but the block came to 54,642 cells at W = 9 and 51,309
+at W = 7 (a plain flat Yosys mapping of 4e6cef9 at the typical corner,
+without scan or tie cells). The count grows with W, so W = 7, the smallest
+width that the requirements accept, is set. The estimate is withdrawn, and
+the planned size is what W = 7 synthesizes (see Size).
 
 Search window
 -------------
@@ -424,6 +425,147 @@ so a late reference row that completes in the line gap is still used.
 The fill writes a bank only while its row is not resident, and the fetch
 reads only resident rows, so one bank never sees a read and a write together.
 
+Size
+----
+
+The planned size is what the RTL synthesizes at W = 7, and the core is sized
+from it. Nothing is added or removed to meet a cell count.
+
+Each unit is counted in a hierarchical Yosys mapping of the RTL at 9b82e79.
+It starts from the flow's canonical RTLIL, in which every array is already
+mapped to flip-flops one element a word, and maps to the typical-corner
+library with the flow's dont-use cells excluded and without a delay target::
+
+   hierarchy -top huallaga_reg
+   memory -nowiden
+   synth -top huallaga_reg
+   dfflibmap -liberty sg13g2_stdcell_typ_1p20V_25C.lib
+   abc -liberty sg13g2_stdcell_typ_1p20V_25C.lib
+   stat -liberty sg13g2_stdcell_typ_1p20V_25C.lib
+
+The counts are standard cells before scan insertion, tie cells and buffering.
+The SRAMs are left out, so a unit with an SRAM counts only the logic around
+it. The 65 clock gates are in the cells.
+
+.. list-table:: Units at W = 7 (hierarchical mapping of 9b82e79, typical corner)
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - ``u_cam_in``
+     - camera input registers, row framing, run start
+     - 299
+     - 99
+     - 6,849
+   * - ``u_ref_fill``
+     - fill input buffer, row and word counters, stripe base
+     - 620
+     - 128
+     - 11,437
+   * - ``u_bank_array``
+     - pin registers and row select of the eight banks
+     - 1,932
+     - 870
+     - 55,003
+   * - ``u_window_fetch``
+     - residency check and bank read requests
+     - 834
+     - 143
+     - 13,640
+   * - ``u_window_store``
+     - gated window stages and the dewarp read port
+     - 13,684
+     - 7,359
+     - 425,697
+   * - ``u_sad_array``
+     - SADs of the 3 x W candidates
+     - 14,654
+     - 2,336
+     - 243,601
+   * - ``u_peak_fit``
+     - argmin, sub-pixel fit, confidence
+     - 4,363
+     - 830
+     - 75,197
+   * - ``u_tracker``
+     - prediction, Kalman update, drift, retirement
+     - 6,099
+     - 940
+     - 99,524
+   * - ``u_field_store``
+     - SEC-DED encode and decode, error counts
+     - 1,456
+     - 287
+     - 26,497
+   * - ``u_dewarp``
+     - piecewise-linear shift, bilinear resampling
+     - 5,059
+     - 509
+     - 75,616
+   * - ``u_scan_delay``
+     - addressing of the scan delay line
+     - 115
+     - 81
+     - 4,316
+   * - ``u_out_stream``
+     - port registers of both output streams
+     - 197
+     - 99
+     - 5,855
+   * - ``u_regs``
+     - core side of the crossing, register file, counters
+     - 1,311
+     - 449
+     - 30,660
+   * - ``u_reg_port``
+     - ``reg_clk`` handshake
+     - 88
+     - 78
+     - 3,948
+   * - ``u_core_reset``, ``u_port_reset``
+     - reset synchronizers
+     - 6
+     - 4
+     - 232
+   * - total
+     -
+     - 50,717
+     - 14,212
+     - 1,078,074
+
+The flow synthesizes the block flat, on the slow-corner library and with
+ABC's delay target of 7.407 ns. For 9b82e79 its report counts 114,314
+standard cells. Of these, 55,390 are ABC's buffers, which the floorplan step
+removes, and 2 are tie cells, which leaves 58,922 logic cells and 14,137
+flip-flops. The per-unit sum is 8,205 cells under that figure, and the two
+are not expected to agree. A flat mapping with the commands above gives
+49,180 cells and 14,137 flip-flops. Keeping the hierarchy therefore costs
+1,537 cells, 75 of them flip-flops, since constants and duplicate registers
+can't be merged across unit boundaries. The flow's own script, which maps
+for delay on the slow library, adds 9,742 cells. The clean run of 5765062, whose SAD array
+had the earlier row select, came to 58,829 logic cells and 14,030 flip-flops.
+
+For the size check of sign-off the limits carry 62,000 planned cells, about
+5% above the flow's figure. The check passes while the synthesized netlist
+holds at most 1.5 times that, buffers and ties left out.
+
+Placement adds a tie cell for every constant pin and a buffer at every port.
+In the clean run of 5765062 the floorplan step inserted 15,150 tie cells,
+and the 8 on the ``scan_out`` ports later gave way to the chains' buffers.
+Of the 15,142 left, 13,031 hold the reset pins of scan flip-flops that have
+no reset. The other 2,111 hold SRAM inputs (bit masks, delay selects, the
+tied-off BIST inputs and the scan delay's unused write port) and five
+constant flip-flop inputs. That run placed 74,268 cells at global placement
+and 82,445 after repair, and its final database held 97,809 instances
+without the fill cells.
+
+Tie cells are shared among nearby pins only if band density or routing
+needs the room. Band density on the final database of 5765062 was 61.58%
+against the ceiling of 70%, so they are not shared.
+
 Floorplan
 ---------
 
@@ -453,10 +595,18 @@ tree and timing repair.
      - 702.83 x 136.97
      - 96,267
 
-With about 0.92 mm2 of cells (an estimate before synthesis) and 0.89 mm2 of
-macros, the core is ``(0.92 + 0.89) / 0.56 = 3.23`` mm2, which at 1.3:1 is
-about 2,050 um by 1,580 um. The sizes that the flow derives from the
-synthesized area are recorded with each run.
+The floorplan step takes the placed area from the synthesized netlist. In
+the clean run of 5765062 that was 1,403,515 um2 of cells (logic 1,102,535,
+the scan flip-flops' extra 203,648, ties 95,162 and port buffers 2,170) and
+892,200 um2 of macros. The core is then ``(1.404 + 0.892) / 0.56 = 4.10``
+mm2, which at 1.3:1 is 2,307.36 um by 1,776.60 um, and the die with its
+margins is 2,327.52 um by 1,799.28 um (4.19 mm2). That outline is now
+frozen, since the limits hold the die area to at most 4,190,000 um2. The
+floorplan step keeps the core at 2,307.36 um by 1,776.60 um and only
+reports the utilization that the netlist gives, and it stops above 60%.
+For 9b82e79 the netlist counts 1,410,988 um2 of cells, which is 56.2% of
+that core, where sizing from the area would have given a die 0.3% over the
+goal. The sizes of each run are recorded with it.
 
 The banks stand in two columns of four, 784.48 um wide each, with a spine of
 about 200 um between them, so the macro block is 1,769 um wide. Banks 0 to 3
@@ -466,8 +616,8 @@ Facing pairs share a channel of about 110 um: banks 0 and 4 (left) and 1 and
 Backs abut with a 10 um halo. A column is then
 ``4 x 118.78 + 2 x 110 + 2 x 10 = 715`` um of banks and channels. The field
 store closes the left column and the scan delay the right one, R0 with pins
-down, facing the logic band below, which makes the macro block about 850 um
-tall and leaves a logic band of about 700 um under it.
+down, facing the logic band below. In the clean run of 5765062 that made the
+macro block 862 um tall and left a logic band of 909 um under it.
 
 Facing banks hold rows four apart, so the three rows of a window always come
 from three different pairs. Each channel holds its two pairs' read-data
@@ -494,7 +644,7 @@ and east pins are on Metal3, north and south pins on Metal2.
 Clocking
 --------
 
-``clk`` drives about 9,000 flip-flops and all ten SRAMs. ``reg_clk`` drives
+``clk`` drives about 14,000 flip-flops and all ten SRAMs. ``reg_clk`` drives
 only the register port's own side. The two clocks are asynchronous. Every
 signal between them passes a two-flop synchronizer (the request and
 acknowledge levels) or is held stable while the other side samples it (the
@@ -546,8 +696,8 @@ Design for test
 ---------------
 
 The block is full scan with eight chains. Chains 0 to 6 hold the ``clk``
-flip-flops, 1,992 or 1,993 each at W = 7, and chain 7 the 80 ``reg_clk``
-ones, so no chain mixes clocks. No chain ends on a synchronizer's first
+flip-flops, 1,992 or 1,993 each in the clean run of 5765062, and chain 7
+the 80 ``reg_clk`` ones, so no chain mixes clocks. No chain ends on a synchronizer's first
 stage. The scan ports are declared in the RTL with ``scan_out`` tied low, and
 the flow replaces the flip-flops by scan flip-flops and stitches the chains by
 location. Each ``scan_out`` leaves through an AND with ``scan_en``, so that

@@ -144,9 +144,15 @@ def plan(settings, sizes, area):
     columns, column_width, slot_height, gaps, block_width, block_height = macro_block(settings, sizes)
     macro_area = sum(sizes[m["master"]][0] * sizes[m["master"]][1] for m in settings["macro"])
 
-    core_area = (area["placed_area"] + macro_area) / settings["utilization"]
-    core_height = snap(math.sqrt(core_area / settings["aspect_ratio"]), ROW_HEIGHT)
-    core_width = snap(core_area / core_height, SITE_WIDTH)
+    if "core_size" in settings:
+        core_width, core_height = settings["core_size"]
+    else:
+        core_area = (area["placed_area"] + macro_area) / settings["utilization"]
+        core_height = snap(math.sqrt(core_area / settings["aspect_ratio"]), ROW_HEIGHT)
+        core_width = snap(core_area / core_height, SITE_WIDTH)
+    utilization = (area["placed_area"] + macro_area) / (core_width * core_height)
+    if utilization > settings["max_utilization"]:
+        sys.exit(f"floorplan: utilization {100 * utilization:.2f}% at global placement is over {100 * settings['max_utilization']:.0f}%")
     if core_width < block_width + 2 * settings["min_side_strip"]:
         sys.exit(f"floorplan: core {core_width:.0f} um wide leaves no side strips beside a {block_width:.0f} um macro block")
     if core_height < block_height + settings["top_margin"] + settings["min_band"]:
