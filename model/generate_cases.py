@@ -430,6 +430,32 @@ def case_drift_limits():
         (hm.REG_RECENTRED, 0xFFFF, None),
         (hm.REG_NOT_RESIDENT, 0xFFFF, None),
     ])
+
+    # Run 2 starts at h = 2 with the web 1.9 pixels further right, so every
+    # segment of its row 0 is read at a[1:0] = 3 and wins on the middle row's
+    # second candidate from the right. Its fit and confidence then take the
+    # rightmost candidate's sum, which no other run observes at this
+    # alignment.
+    image = texture(1113, 10)
+    truth = steady(3.9, 0.0, 0.2, 0.0)
+    untaken = [index for index, edge in enumerate(hm.simulate(case.stimulus(), WIDTH, NOMINAL_DELAY).transfers)
+               if edge < 0]
+    edge = start_run(case, case.end, number=2, init_pos=(2.0, 0.2))
+
+    # The words of run 1's image that run 1 never took are held until run 2
+    # has started, which discards them while it seeks ref_sof. Offered
+    # earlier, they would transfer at an edge set by the register crossing.
+    for index in untaken:
+        _, sol, sof, data = case.reference[index]
+        case.reference[index] = (edge + WRITE_SETTLE, sol, sof, data)
+    case.image(image, edge + WRITE_SETTLE)
+    first = edge + WRITE_SETTLE + 1000
+    starts = [first + ROW_PERIOD * k for k in range(4)]
+    last = rows_at(case, image, starts, truth)
+    finish(case, last + hm.LATENCY, [
+        (hm.REG_NOT_RESIDENT, 0xFFFF, 0),
+        (hm.REG_ROW_COUNT, 0x0000FFFF, 4),
+    ])
     return case
 
 
