@@ -31,7 +31,7 @@ CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json 
 .PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
 .PHONY: test model-test cases-check bench
-.PHONY: kit test-banned-cells
+.PHONY: kit test-banned-cells eco
 
 # FLOW STAGES
 synth:
@@ -106,6 +106,31 @@ KIT := build/kit
 
 kit:
 	python3 eco/kit_update.py --layer-rc flow/layer_rc.tcl --out $(KIT)
+
+# KIT-UPDATE ECO
+# The routed database of the main variant, closed on the updated kit in the
+# variant eco, then filled and streamed by the flow's finish steps.
+ECO_VARIANT ?= eco
+ECO_START ?= $(RESULTS)/6_final.odb
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/huallaga_reg/$(ECO_VARIANT)
+ECO_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/huallaga_reg/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/huallaga_reg/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/huallaga_reg/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+eco: kit
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp -r $(dir $(ECO_START))/../../../../objects/ihp-sg13g2/huallaga_reg/$(notdir $(patsubst %/,%,$(dir $(ECO_START))))/. $(ECO_OBJECTS)/
+	ECO_START=$(ECO_START) ECO_KIT=$(KIT) ECO_OUT=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	  HREG_SDC=constraints/huallaga_reg.sdc FASTROUTE_TCL=flow/fastroute.tcl \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  DONT_USE_CELLS="$$($(ORFS_ECO) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
+	  FILL_CELLS="$$($(ORFS_ECO) -s print-FILL_CELLS | sed 's/^FILL_CELLS: //')" \
+	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(ECO_LOGS)/5_eco.log eco/eco.tcl
+	$(ORFS_ECO) do-finish do-gds
+	python3 eco/banned_cells.py $(ECO_RESULTS)/6_final.odb --banned $(KIT)/banned_cells.txt
 
 test-banned-cells: kit
 	eco/banned_cells_bad.sh $(RESULTS)/6_final.v $(KIT)
@@ -189,3 +214,31 @@ orfs-%:
 
 clean-flow:
 	rm -rf $(RESULTS) $(OBJECTS) $(REPORTS) $(LOGS)
+
+# HAND-OFF VIEWS
+# make handoff builds the views of one level into build/handoff/LEVEL, from that
+# level's final database and, where present, its sign-off parasitics.
+LEVEL ?= huallaga_reg
+HANDOFF_VARIANT = $(if $(filter huallaga_reg_eco,$(LEVEL)),eco,main)
+HANDOFF_KIT = $(if $(filter huallaga_reg_eco,$(LEVEL)),$(KIT))
+HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/huallaga_reg/$(HANDOFF_VARIANT)
+HANDOFF_SIGNOFF = build/signoff/$(LEVEL)
+HANDOFF_OUT = build/handoff/$(LEVEL)
+HANDOFF_CHECK = CHECK_RESULTS=$(HANDOFF_RESULTS) CHECK_KIT=$(HANDOFF_KIT) openroad -exit -no_splash -threads 2
+
+.PHONY: handoff handoff-check
+
+handoff:
+	scripts/handoff.sh $(HANDOFF_RESULTS) $(HANDOFF_SIGNOFF) $(HANDOFF_OUT) $(HANDOFF_KIT)
+	$(MAKE) --no-print-directory handoff-check
+
+# The layout check must reject an abstract that lost a pin.
+handoff-check:
+	CHECK_STEP=layout CHECK_VIEWS=$(HANDOFF_OUT) $(HANDOFF_CHECK) scripts/handoff_check.tcl
+	CHECK_STEP=flat CHECK_VIEWS=$(HANDOFF_OUT) $(HANDOFF_CHECK) scripts/handoff_check.tcl
+	CHECK_STEP=model CHECK_VIEWS=$(HANDOFF_OUT) $(HANDOFF_CHECK) scripts/handoff_check.tcl
+	mkdir -p $(HANDOFF_OUT)/bad
+	sed '/^  PIN cam_valid$$/,/^  END cam_valid$$/d' $(HANDOFF_OUT)/huallaga_reg.lef > $(HANDOFF_OUT)/bad/huallaga_reg.lef
+	ln -sf ../huallaga_reg.gds $(HANDOFF_OUT)/bad/huallaga_reg.gds
+	! CHECK_STEP=layout CHECK_VIEWS=$(HANDOFF_OUT)/bad $(HANDOFF_CHECK) scripts/handoff_check.tcl > $(HANDOFF_OUT)/bad/check.log 2>&1
+	grep 'FAIL lef pins differ from the ports: missing {cam_valid}' $(HANDOFF_OUT)/bad/check.log
