@@ -147,7 +147,7 @@ read_sdc $sdc_file
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. flow layer_rc.tcl]
 set spef_file [file rootname $odb_file].spef
 set routed 0
 foreach net [$block getNets] {
