@@ -83,6 +83,11 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   utl::error FLW 926 "The scan_en port has no net."
 }
+# The output gates hang behind the port buffer, so that the port drives only it.
+set port_loads [lmap iterm [$scan_enable getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
 
 # CHAINS
 set chain_index 0
