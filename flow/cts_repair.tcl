@@ -203,7 +203,8 @@ foreach side {left right} {
   # One buffer beside each SRAM clock pin, so that the long column net ends on
   # buffer inputs and the pins see a fast edge.
   foreach iterm $pins {
-    set name "hreg_sram_clock_leaf_[string map {. _ [ _ ] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
+    # The instance name carries escaped brackets, whose backslashes a SPEF reader rejects.
+    set name "hreg_sram_clock_leaf_[regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]"
     lassign [add_clock_buffer $leaf_master $name $net] leaf leaf_net
     $iterm connect $leaf_net
     lassign [$iterm getAvgXY] found pin_x pin_y
