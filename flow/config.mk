@@ -73,6 +73,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export MAKE_TRACKS = $(HREG_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(HREG_ROOT)/flow/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Setup and hold are repaired once more on the routed database with the
+# sign-off extraction, and the changes are routed incrementally.
+export POST_DETAIL_ROUTE_TCL = $(HREG_ROOT)/flow/route_eco.tcl
 
 # ELECTRICAL
 # flow/layer_rc.tcl is fitted to the sign-off extraction. About 95% of signal nets

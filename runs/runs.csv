@@ -31,3 +31,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-parasitic-correlation,clean run final netlist: global-route estimate with the platform model (func slow),-0.029,,-0.303,,,
 2026-12-23-parasitic-correlation,clean run final netlist: global-route estimate with flow/layer_rc.tcl (func slow),-0.889,,-0.310,,,
 2026-12-23-parasitic-correlation,clean run final netlist: sign-off SPEF (func slow),-0.889,,-0.316,,,
+2026-12-23-closure-run,global route after repair (flow mode),-0.337,-0.300,0.050,0,,
+2026-12-23-closure-run,sign-off extracted (func slow; hold worst corner),-0.228,-0.250,-0.036,,,
+2026-12-23-routed-hold-eco,trial on the closure run's routed database: sign-off extracted (func slow; hold worst corner),0.000,0.000,0.000,,0,
+2026-12-23-kit-eco-trial,trial on 5765062's final database: stage report after (slow; hold worst corner),-1.372,,0.000,,0,
