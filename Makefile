@@ -151,6 +151,11 @@ signoff: feed-points
 	for check in scan-sim reset-sim figures check-bad-inputs; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco || { echo "eco: FAIL"; status=1; }; \
+	$(SIGNOFF) run signoff/huallaga_reg_eco.toml -j $(NUM_CORES) || status=1; \
+	for check in scan-sim reset-sim figures; do \
+	  $(MAKE) --no-print-directory $$check VARIANT=$(ECO_VARIANT) || { echo "$$check (eco): FAIL"; status=1; }; \
+	done; \
 	exit $$status
 
 # VERIFICATION
