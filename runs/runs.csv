@@ -35,3 +35,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-closure-run,sign-off extracted (func slow; hold worst corner),-0.228,-0.250,-0.036,,,
 2026-12-23-routed-hold-eco,trial on the closure run's routed database: sign-off extracted (func slow; hold worst corner),0.000,0.000,0.000,,0,
 2026-12-23-kit-eco-trial,trial on 5765062's final database: stage report after (slow; hold worst corner),-1.372,,0.000,,0,
+2026-12-23-closure-run,placement after setup repair (flow mode),-0.028,-0.125,,,,
+2026-12-23-closure-run,clock tree after repair (flow mode),-0.371,-27.617,0.049,,,
