@@ -90,10 +90,10 @@ feed-points: gds
 	FEED_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash scripts/feed_points.tcl
 
 scan-sim:
-	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --work build/checks/$(VARIANT)/scan_shift
 
 reset-sim:
-	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/6_final.v
+	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/6_final.v --work build/checks/$(VARIANT)/reset_xcheck
 
 figures:
 	python3 scripts/figures.py --odb $(RESULTS)/6_final.odb --floorplan $(OBJECTS)/floorplan.json \
@@ -104,7 +104,11 @@ figures:
 # The updated kit for the ECO, written from the installed one under build/kit.
 KIT := build/kit
 
-kit:
+# A file target, so that the ECO level and the check of banned cells, which run
+# side by side in make signoff, share one copy that is written once.
+kit: $(KIT)/manifest.json
+
+$(KIT)/manifest.json: eco/kit_update.py flow/layer_rc.tcl
 	python3 eco/kit_update.py --layer-rc flow/layer_rc.tcl --out $(KIT)
 
 # KIT-UPDATE ECO
@@ -145,17 +149,28 @@ check-bad-inputs: test-banned-cells
 	  --out build/figures-bad > build/figures-bad/figures.log 2>&1
 	grep 'has no band region' build/figures-bad/figures.log
 
+# The two levels are signed off side by side, each with half the threads: the
+# main level's run and checks here, and in the background the ECO on the main
+# level's final database, its run and its checks, with their output in a log
+# that is printed at the end.
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+
 signoff: feed-points
+	mkdir -p build/logs
+	( status=0; \
+	  $(MAKE) --no-print-directory eco NUM_CORES=$(SIGNOFF_JOBS) || { echo "eco: FAIL"; status=1; }; \
+	  $(SIGNOFF) run signoff/huallaga_reg_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  for check in scan-sim reset-sim figures; do \
+	    $(MAKE) --no-print-directory $$check VARIANT=$(ECO_VARIANT) NUM_CORES=$(SIGNOFF_JOBS) || { echo "$$check (eco): FAIL"; status=1; }; \
+	  done; \
+	  exit $$status ) > build/logs/signoff_eco.log 2>&1 & eco=$$!; \
 	status=0; \
-	$(SIGNOFF) run signoff/huallaga_reg.toml -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run signoff/huallaga_reg.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in scan-sim reset-sim figures check-bad-inputs; do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check NUM_CORES=$(SIGNOFF_JOBS) || { echo "$$check: FAIL"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco || { echo "eco: FAIL"; status=1; }; \
-	$(SIGNOFF) run signoff/huallaga_reg_eco.toml -j $(NUM_CORES) || status=1; \
-	for check in scan-sim reset-sim figures; do \
-	  $(MAKE) --no-print-directory $$check VARIANT=$(ECO_VARIANT) || { echo "$$check (eco): FAIL"; status=1; }; \
-	done; \
+	wait $$eco || status=1; \
+	echo "ECO level (build/logs/signoff_eco.log):"; cat build/logs/signoff_eco.log; \
 	exit $$status
 
 # VERIFICATION

@@ -128,9 +128,12 @@ foreach inst [$block getInsts] {
 utl::info FLW 961 "Swapped $swapped banned instances."
 
 # REPAIR
-# Setup is repaired by sizing only, since a net that the repair adds has no
-# extracted parasitics and would read light. A first trial with repair_design
-# and buffering lost 0.09 ns of setup through such nets.
+# Slew and load that the heavier wires opened are repaired first, on the
+# extracted parasitics, with a small margin for the estimated parasitics of the
+# nets that a new buffer makes. Setup is then repaired by sizing only, since a
+# net that a setup buffer adds would read light for the same reason; a first
+# trial that buffered for setup lost 0.09 ns through such nets.
+repair_design -verbose -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 

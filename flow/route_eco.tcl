@@ -93,9 +93,12 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Setup is repaired by sizing only, since a net that the repair adds has no
-# extracted parasitics and would read light. Slew and load are left to the
-# global-route repair for the same reason.
+# Slew and load first, on the extracted parasitics, with a small margin for the
+# estimated parasitics of the nets that a new buffer makes: the global-route
+# repair, on estimated wires, leaves a few long nets over their limits. Setup is
+# then repaired by sizing only, since a net that a setup buffer adds would read
+# light for the same reason.
+repair_design -verbose -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
 
