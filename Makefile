@@ -3,6 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 VARIANT ?= main
 SIGNOFF ?= signoff
+# SIGNOFF_FLAGS=--record makes make signoff's runs write runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 FLOW_WORK := build/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/huallaga_reg/$(VARIANT)
@@ -159,13 +161,13 @@ signoff: feed-points
 	mkdir -p build/logs
 	( status=0; \
 	  $(MAKE) --no-print-directory eco NUM_CORES=$(SIGNOFF_JOBS) || { echo "eco: FAIL"; status=1; }; \
-	  $(SIGNOFF) run signoff/huallaga_reg_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/huallaga_reg_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  for check in scan-sim reset-sim figures; do \
 	    $(MAKE) --no-print-directory $$check VARIANT=$(ECO_VARIANT) NUM_CORES=$(SIGNOFF_JOBS) || { echo "$$check (eco): FAIL"; status=1; }; \
 	  done; \
 	  exit $$status ) > build/logs/signoff_eco.log 2>&1 & eco=$$!; \
 	status=0; \
-	$(SIGNOFF) run signoff/huallaga_reg.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/huallaga_reg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim reset-sim figures check-bad-inputs; do \
 	  $(MAKE) --no-print-directory $$check NUM_CORES=$(SIGNOFF_JOBS) || { echo "$$check: FAIL"; status=1; }; \
 	done; \
