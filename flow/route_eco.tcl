@@ -66,6 +66,46 @@ if {$filler_count} {
   remove_fillers
 }
 
+# CLOCK PIN BUFFERS
+# Register clock pins over the slew limit get a buffer each (flow/clock_pin_buffers.tcl).
+# The buffers are legalized with every other cell locked, their nets routed, and the
+# layout extracted again, so that the repair below times the new clock arrivals on
+# real wires.
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] clock_pin_buffers.tcl]
+set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 \
+  -droute_end_iter 64 -drc_report_iter_step 5]
+set clock_pins [hreg_clock_pins_over 0.14]
+if {[llength $clock_pins]} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  lassign [hreg_clock_pin_buffers $clock_pins] clock_buffers clock_nets
+  set locked {}
+  foreach inst [$eco_block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $clock_buffers} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $clock_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route {*}$eco_route_args
+  # The constraints are read again so that the timer takes the new clock pins
+  # into the clock network.
+  set ::clock_tree_built 1
+  source $::env(HREG_SDC)
+  set_propagated_clock [all_clocks]
+  eco_extract clock
+  eco_report clock
+}
+
 # SNAPSHOT
 # Each placed instance's master and location, and each net's pins, to find what
 # the repair changed.
@@ -148,8 +188,6 @@ puts "ECO: [dict size $changed] instances added, resized or moved, $destroyed ne
 # ROUTING
 global_route -end_incremental
 global_connect
-set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 \
-  -droute_end_iter 64 -drc_report_iter_step 5]
 detailed_route {*}$eco_route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
