@@ -128,12 +128,12 @@ foreach inst [$block getInsts] {
 utl::info FLW 961 "Swapped $swapped banned instances."
 
 # REPAIR
-# Slew and load that the heavier wires opened are repaired first, on the
-# extracted parasitics, with a small margin for the estimated parasitics of the
-# nets that a new buffer makes. Setup is then repaired by sizing only, since a
-# net that a setup buffer adds would read light for the same reason; a first
-# trial that buffered for setup lost 0.09 ns through such nets.
-repair_design -verbose -slew_margin 5 -cap_margin 5
+# Slew and load that the heavier wires opened are repaired first, by sizing
+# drivers up on the extracted parasitics (flow/eco_sizing.tcl). Setup is then
+# repaired by sizing only. Nothing is buffered for either, since a net that a new
+# buffer makes has no extracted parasitics and reads light.
+source flow/eco_sizing.tcl
+eco_size_up_drivers 3 [concat $::env(DONT_USE_CELLS) $banned]
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 

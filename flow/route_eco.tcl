@@ -133,12 +133,14 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Slew and load first, on the extracted parasitics, with a small margin for the
-# estimated parasitics of the nets that a new buffer makes: the global-route
-# repair, on estimated wires, leaves a few long nets over their limits. Setup is
-# then repaired by sizing only, since a net that a setup buffer adds would read
-# light for the same reason.
-repair_design -verbose -slew_margin 5 -cap_margin 5
+# Slew and load first: the global-route repair, on estimated wires, leaves a few
+# long nets over their limits. Their drivers are sized up on the extracted
+# parasitics (flow/eco_sizing.tcl). Nothing is buffered here, since a net that a
+# buffer adds has no extracted parasitics and reads light, so that a buffer sized
+# for it is too weak once extracted. Setup is repaired by sizing only for the same
+# reason.
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] eco_sizing.tcl]
+eco_size_up_drivers 3 $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 20
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
 
