@@ -3,7 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 VARIANT ?= main
 SIGNOFF ?= signoff
-# SIGNOFF_FLAGS=--record makes make signoff's runs write runs/signoff.csv.
+# SIGNOFF_FLAGS=--record makes make signoff's runs write runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars; the command takes one or the
+# other in a run.
 SIGNOFF_FLAGS ?=
 
 FLOW_WORK := build/flow
@@ -76,8 +78,12 @@ cts: place
 
 grt: cts
 	$(ORFS) grt
-	python3 scripts/congestion_regions.py --plan $(OBJECTS)/floorplan.json --report $(REPORTS)/congestion.rpt \
-	  > $(REPORTS)/congestion_regions.txt || true
+	if [ -f $(REPORTS)/congestion.rpt ]; then \
+	  python3 scripts/congestion_regions.py --plan $(OBJECTS)/floorplan.json --report $(REPORTS)/congestion.rpt \
+	    > $(REPORTS)/congestion_regions.txt; \
+	else \
+	  echo "no congestion report: global route writes one only where overflow is left" > $(REPORTS)/congestion_regions.txt; \
+	fi
 
 route: grt
 	$(ORFS) route
