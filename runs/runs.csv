@@ -37,3 +37,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-kit-eco-trial,trial on 5765062's final database: stage report after (slow; hold worst corner),-1.372,,0.000,,0,
 2026-12-23-closure-run,placement after setup repair (flow mode),-0.028,-0.125,,,,
 2026-12-23-closure-run,clock tree after repair (flow mode),-0.371,-27.617,0.049,,,
+2026-12-24-signoff-run,clock tree after repair (flow mode),-0.676,-28.293,0.044,,,
+2026-12-24-signoff-run,global route after repair (flow mode),-0.111,-0.1,,0,,
+2026-12-24-signoff-run,routed ECO stage before (extracted; slow setup; fast hold),-0.134,,-0.065,,,
+2026-12-24-signoff-run,routed ECO stage after clock pin buffers (extracted),-0.134,,-0.071,,0,
+2026-12-24-signoff-run,routed ECO stage after repair_design (first attempt; extracted),-0.941,,0.000,,0,
+2026-12-24-signoff-run,routed ECO stage after driver sizing (second attempt; extracted),0.000,0.000,0.000,,0,1735985
