@@ -179,3 +179,34 @@ density 61.10% PASS, ``clk`` skew 579 ps FAIL, SRAM advance 0.600 ns FAIL
 (reported as under 0.6 before rounding).
 
 DRC_ECO
+
+Hand-off views
+--------------
+
+``make handoff LEVEL=huallaga_reg`` and ``LEVEL=huallaga_reg_eco`` on this
+run's final databases, with the sign-off runs' SPEF (one OpenROAD session a
+view and corner). Both passed their checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - huallaga_reg
+     - huallaga_reg_eco
+   * - abstract LEF pins against the ports, LEF and GDS size against the die
+     - 301 pins, 2,327.52 x 1,799.28 um, passed
+     - the same, passed
+   * - typical Liberty model against flat timing, 277 data ports
+     - largest difference 2.1 ps (tolerance 5 ps)
+     - largest difference 2.2 ps
+   * - worst port setup slack, flat and model
+     - 0.066 and 0.066 ns
+     - -0.018 and -0.018 ns
+   * - LEF with ``cam_valid`` removed
+     - rejected
+     - rejected
+
+The check's flat timing reads a worst port hold slack of -1.322 ns (ECO level
+-1.361 ns), in the model and flat alike. The model check compares the two
+and does not judge hold at the ports, and that figure was not looked into
+in this run.
