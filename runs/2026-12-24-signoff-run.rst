@@ -140,7 +140,18 @@ mutants and routing. electrical is open under its pending row::
 The same pin in mode shift. The routed ECO stage sizes drivers, and an SRAM
 output cannot be sized.
 
-DRC_MAIN
+DRC took 7,225 s and passed (3 of 3 items; the SRAMs are black boxes and
+density was not checked). The run's last lines::
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN huallaga_reg (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures written to ``runs/signoff.csv``: setup slack +0.016 ns and hold
+slack +0.009 ns (worst over corners and modes), power 152.37 mW, wire length
+5.80 m, cell area 1,735,990 um2, 114,314 cells synthesized, 75,458 timed
+endpoints. IR drop passes with the 372 VSS and 360 VDD feed points of
+``signoff/huallaga_reg.sources.toml``, which ``make signoff`` rewrites from the
+final database (only its header line changes).
 
 ECO level
 ---------

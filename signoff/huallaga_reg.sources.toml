@@ -1,4 +1,4 @@
-# Written by scripts/feed_points.tcl from build/flow/results/ihp-sg13g2/huallaga_reg/main/3_place.odb. Do not edit.
+# Written by scripts/feed_points.tcl from build/flow/results/ihp-sg13g2/huallaga_reg/main/6_final.odb. Do not edit.
 # After a change of the die or the grid, rewrite it with
 #   openroad -exit scripts/feed_points.tcl   (FEED_ODB=PATH for another database)
 # The points are the crossings of the block's TopMetal1 stripes with the chip's
