@@ -11,13 +11,18 @@ and TopMetal2 is left to the chip.
 
 These notes give what the chip needs to place, connect, power and time the
 block. What the ports do is in the interface specification, and why the
-block is built as it is, in the design plan. Unless noted otherwise, every
-figure below is from the clean run of 5765062 (its final database, its
-sign-off run and the hand-off views written from them). That run is routed
-and DRC and LVS clean, but it is not signed off: setup misses by 0.889 ns at
-the slow corner and hold by 0.316 ns, inside the block, as listed in
-``signoff/pending``. Its views are good for floorplanning and for first chip
-timing, not for tape-out.
+block is built as it is, in the design plan.
+
+The views were last built from the run of 4843d6d
+(``runs/2026-12-24-signoff-run.rst``). Its main level is routed, DRC and LVS
+clean and meets setup and hold at every corner in both modes; its sign-off
+verdict is OPEN on one SRAM output load (64.01 fF against 64), and the clock
+skew and SRAM clock advance miss the plan, as ``signoff/pending`` lists. Its
+ECO level still misses setup by 0.213 ns and has six electrical pins open.
+Unless noted otherwise, the figures below are from the earlier clean run of
+5765062 and were not measured again on the run of 4843d6d; the pins, port
+budgets, resets, scan chains and power grid did not change between the two.
+The views are good for floorplanning and chip timing, not yet for tape-out.
 
 Hand-off views
 --------------
