@@ -20,8 +20,10 @@ verdict is OPEN on one SRAM output load (64.01 fF against 64), and the clock
 skew and SRAM clock advance miss the plan, as ``signoff/pending`` lists. Its
 ECO level still misses setup by 0.213 ns and has six electrical pins open.
 Unless noted otherwise, the figures below are from the earlier clean run of
-5765062 and were not measured again on the run of 4843d6d; the pins, port
-budgets, resets, scan chains and power grid did not change between the two.
+5765062 and were not measured again on the run of 4843d6d. The outline, the
+pin placement and the power grid are the same in both; since 5765062,
+``scan_en`` is timed as an input in mode shift and the ``scan_out`` ports
+have buffers.
 The views are good for floorplanning and chip timing, not yet for tape-out.
 
 Hand-off views
