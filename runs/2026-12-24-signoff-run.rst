@@ -171,8 +171,13 @@ at the slow corner and hold -0.054 ns on 51 at the fast one; after it, setup
 the kit, so the sizing left its three slew pins (2.55 ns against 2.51).
 
 ``signoff run signoff/huallaga_reg_eco.toml -j 7 --record`` from 03:13, with
-no pending rows for this level. Before DRC: frozen passes (no macro, port,
-pin order or outline moved, logic kept), clocks pass, and two checks fail::
+no pending rows for this level. At 03:27 the kernel's OOM killer ended its
+main process (11.6 GB; its OOM score had been raised so that the main
+level's run, whose DRC shared the machine, would go on), so this level has
+no verdict and no rows in ``runs/signoff.csv``. Until then 24 checks had
+reported: frozen passes (no macro, port, pin order or outline moved, logic
+kept), clocks, routing, gatesim, power, equiv and structure pass among them,
+and two checks fail::
 
    fail setup/func/slow_1p08V_125C: -0.21334 ns (at least 0), u_window_store.read_line[94]$_DFF_P_/Q to u_window_store.dw_pix[42]$_DFF_P_/D; 4 of 29416 endpoints miss
    fail recovery/func/slow_1p08V_125C: -0.0385 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q to u_sad_array...offset$_DFF_PN0_/RESET_B; 1 of 1104 endpoints miss
@@ -189,7 +194,13 @@ eight chains PASS, four-state reset simulation PASS, no banned instance in
 density 61.10% PASS, ``clk`` skew 579 ps FAIL, SRAM advance 0.600 ns FAIL
 (reported as under 0.6 before rounding).
 
-DRC_ECO
+From 05:15 the checks that had not run, but DRC, were run on their own
+(``signoff run signoff/huallaga_reg_eco.toml -j 14 --only lvs,rtl,ir,goals``,
+no sign-off): rtl passes (7 of 7), IR passes (2 of 2) and LVS passes (12 of
+12), so the ECO's rerouting left no net open. goals could not be judged in
+that run, since it needs the figures of the checks left out (``this run
+measured no figure cells_added``). DRC and mutants have not run on this
+level, and it has no recorded figures.
 
 Hand-off views
 --------------
