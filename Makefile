@@ -157,28 +157,27 @@ check-bad-inputs: test-banned-cells
 	  --out build/figures-bad > build/figures-bad/figures.log 2>&1
 	grep 'has no band region' build/figures-bad/figures.log
 
-# The two levels are signed off side by side, each with half the threads: the
-# main level's run and checks here, and in the background the ECO on the main
-# level's final database, its run and its checks, with their output in a log
-# that is printed at the end.
+# The ECO level is built in the background (make eco on the main level's final
+# database, its log printed at the end) while the main level is signed off and
+# checked. The two sign-off runs go one after the other with every thread: side
+# by side, with both DRC runs at once, they outgrew 48 GB and the kernel ended
+# one of them.
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 signoff: feed-points
 	mkdir -p build/logs
-	( status=0; \
-	  $(MAKE) --no-print-directory eco NUM_CORES=$(SIGNOFF_JOBS) || { echo "eco: FAIL"; status=1; }; \
-	  $(SIGNOFF) run signoff/huallaga_reg_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  for check in scan-sim reset-sim figures; do \
-	    $(MAKE) --no-print-directory $$check VARIANT=$(ECO_VARIANT) NUM_CORES=$(SIGNOFF_JOBS) || { echo "$$check (eco): FAIL"; status=1; }; \
-	  done; \
-	  exit $$status ) > build/logs/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco NUM_CORES=$(SIGNOFF_JOBS) > build/logs/eco.log 2>&1 & eco=$$!; \
 	status=0; \
-	$(SIGNOFF) run signoff/huallaga_reg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/huallaga_reg.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim reset-sim figures check-bad-inputs; do \
-	  $(MAKE) --no-print-directory $$check NUM_CORES=$(SIGNOFF_JOBS) || { echo "$$check: FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
-	wait $$eco || status=1; \
-	echo "ECO level (build/logs/signoff_eco.log):"; cat build/logs/signoff_eco.log; \
+	wait $$eco || { echo "eco: FAIL"; status=1; }; \
+	echo "ECO level (build/logs/eco.log):"; cat build/logs/eco.log; \
+	$(SIGNOFF) run signoff/huallaga_reg_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for check in scan-sim reset-sim figures; do \
+	  $(MAKE) --no-print-directory $$check VARIANT=$(ECO_VARIANT) || { echo "$$check (eco): FAIL"; status=1; }; \
+	done; \
 	exit $$status
 
 # VERIFICATION
