@@ -32,60 +32,21 @@ set_propagated_clock [all_clocks]
 set ::env(CORNERS) "slow fast"
 source $kit/layer_rc.tcl
 
-# EXTRACTION
-# OpenRCX reorders the wires that it reads, which leaves diagonal jogs at off-grid
-# pins for the detailed router (DRT-1010), so each extraction runs on a copy of
-# the database in a session of its own. The capacitance is scaled by corner as
-# sign-off scales it.
-proc extract {stage} {
-  set base $::out/eco_$stage
-  write_db $base.odb
-  set script [open $base.tcl w]
-  puts $script [list read_db $base.odb]
-  puts $script [list dict for {layer ohms} $::cuts {[[ord::get_db_tech] findLayer $layer] setResistance $ohms}]
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script [list extract_parasitics -ext_model_file $::kit/rcx/IHP_rcx_patterns.rules]
-  puts $script [list write_spef $base.spef]
-  close $script
-  exec openroad -no_splash -no_init -threads 1 -exit $base.tcl > $::reports/eco_$stage.extract.log 2>@1
-  file delete $base.odb
-  dict for {corner scale} $::cap_scale {
-    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
-    read_spef -corner $corner ${base}_$corner.spef
-  }
-}
-
-proc report {stage} {
-  set file $::reports/eco_$stage.rpt
-  set report [open $file w]
-  foreach corner [dict keys $::corner_libs] {
-    foreach {side word} {max setup min hold} {
-      set paths [sta::find_timing_paths -path_delay $side -scenes [sta::find_scene $corner] \
-        -group_path_count 100000 -slack_max 0.0]
-      set worst [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 : 0.0}]
-      puts $report [format "%-5s %-5s worst %7.3f ns, %d failing endpoints" \
-        $corner $word $worst [llength [lsort -unique [lmap path $paths { $path pin }]]]]
-    }
-  }
-  close $report
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits >> $file
-  puts "ECO $stage:"
-  puts [exec cat $file]
-}
-
-proc instances {} {
-  set state {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-proc net_pins {net} {
-  set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
-  lsort [concat $pins [lmap term [$net getBTerms] { $term getName }]]
-}
+# SHARED PROCEDURES
+# Extraction, reports, legalization and rerouting as in the flow's routed ECO stage
+source flow/eco_common.tcl
+source flow/eco_sizing.tcl
+set dont_use [concat $::env(DONT_USE_CELLS) $banned]
+set eco [dict create \
+  block $block \
+  rules $kit/rcx/IHP_rcx_patterns.rules \
+  cuts $cuts \
+  scales $cap_scale \
+  corners [dict keys $corner_libs] \
+  base $out/eco \
+  logs $reports \
+  reports $reports/eco \
+  route_args [list -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 64 -drc_report_iter_step 5]]
 
 proc ports {} {
   set state {}
@@ -98,96 +59,61 @@ proc ports {} {
 }
 
 # BEFORE
-extract before
-report before
-set start_instances [instances]
+eco_extract before
+eco_report before
+set start_instances [eco_instances]
 set start_ports [ports]
-set start_pins {}
-foreach net [$block getNets] {
-  dict set start_pins [$net getName] [net_pins $net]
-}
-remove_fillers
+set fillers [eco_remove_fillers]
 
 # BANNED CELLS
 # A banned AOI or OAI takes the next drive of its own function, which has the same
 # pins. A delay gate becomes a chain of buffers of at least its delay.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {$name ni $banned} continue
-  if {[regexp {^(sg13g2_[ao][0-9]+oi)_1$} $name -> function]} {
-    $inst swapMaster [[ord::get_db] findMaster ${function}_2]
-    incr swapped
-  } else {
-    utl::error FLW 960 "No replacement for $name on [$inst getName]."
+proc swap_banned {} {
+  set swapped 0
+  foreach inst [$::block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name ni $::banned} continue
+    if {[regexp {^(sg13g2_[ao][0-9]+oi)_1$} $name -> function]} {
+      $inst swapMaster [[ord::get_db] findMaster ${function}_2]
+      incr swapped
+    } else {
+      utl::error FLW 960 "No replacement for $name on [$inst getName]."
+    }
   }
-}
-utl::info FLW 961 "Swapped $swapped banned instances."
-
-# REPAIR
-# Slew and load that the heavier wires opened are repaired first, by sizing
-# drivers up on the extracted parasitics (flow/eco_sizing.tcl). Setup is then
-# repaired by sizing only. Nothing is buffered for either, since a net that a new
-# buffer makes has no extracted parasitics and reads light.
-source flow/eco_sizing.tcl
-eco_size_up_drivers 3 [concat $::env(DONT_USE_CELLS) $banned]
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 20
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-
-# PLACEMENT
-# Unchanged cells are locked, so that only new and resized cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_instances $name]} continue
-  if {[lindex [dict get $start_instances $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES
-set end_instances [instances]
-set changed {}
-dict for {name state} $end_instances {
-  if {![dict exists $start_instances $name] || [dict get $start_instances $name] ne $state} {
-    dict set changed $name 1
-  }
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]}]
-  foreach term [$net getITerms] {
-    if {$touched} break
-    set touched [dict exists $changed [[$term getInst] getName]]
-  }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
+  utl::info FLW 961 "Swapped $swapped banned instances."
 }
 
-# ROUTING
-global_route -end_incremental
-global_connect
-set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 64 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+# FIRST ROUND
+# The banned cells are swapped, then slew, load, setup and hold that the heavier
+# wires opened are repaired by sizing and hold buffers (flow/eco_common.tcl).
+eco_edit {
+  set_dont_use $::dont_use
+  swap_banned
+  eco_repair $::dont_use $::hold_margin 0
 }
-filler_placement $::env(FILL_CELLS)
+eco_extract after
+eco_report after
+
+# SECOND ROUND
+# Drivers that cannot be sized up get a buffer beside them: SRAM outputs from 90%
+# of their load limit at the slow corner, and cells with no stronger drive that
+# are over a limit. The buffers are routed and extracted, and a second repair
+# round sizes drivers of slow edges on the paths that still fail, recovery
+# included.
+set drivers [lsort -unique [concat \
+  [eco_macro_outputs_near_limit slow slow_1p08V_125C 0.9] \
+  [eco_unsizeable_violators $dont_use]]]
+if {[llength $drivers]} {
+  eco_edit [list eco_buffer_drivers $drivers sg13g2_buf_4]
+  eco_extract outputs
+  eco_report outputs
+}
+if {[llength $drivers] || ![eco_clean]} {
+  eco_edit {eco_repair $::dont_use $::hold_margin 1}
+}
+if {$fillers} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 
 # CHANGE COUNT
@@ -210,7 +136,7 @@ dict for {name state} $start_instances {
     if {[[$inst getMaster] isBlock]} { incr macros_moved }
   }
 }
-dict for {name state} [instances] {
+dict for {name state} [eco_instances] {
   if {![dict exists $start_instances $name]} { incr added }
 }
 set ports_moved 0
@@ -226,18 +152,18 @@ set change_pct [expr {100.0 * ($added + $removed + $resized) / $start_count}]
 set summary [open $reports/eco_changes.txt w]
 puts $summary [format "start instances %d (fill cells left out)" $start_count]
 puts $summary [format "added %d removed %d resized %d = %.2f %% of the start (at most 10 %%)" $added $removed $resized $change_pct]
-puts $summary [format "moved %d, nets routed again %d" $moved $unrouted]
+puts $summary [format "moved %d, nets routed again %d (summed over the rounds)" $moved $::eco_nets_unrouted]
 puts $summary [format "banned instances left %d, macros moved %d, ports changed %d" $left $macros_moved $ports_moved]
 close $summary
 puts [exec cat $reports/eco_changes.txt]
 
-# AFTER
-extract after
-report after
+# FINAL
+eco_extract final
+eco_report final
 write_db $out/5_route.odb
 write_sdc $out/5_route.sdc
 foreach corner [dict keys $cap_scale] {
-  file copy -force $out/eco_after_$corner.spef $out/6_final_$corner.spef
+  file copy -force $out/eco_final_$corner.spef $out/6_final_$corner.spef
 }
 if {$left || $macros_moved || $ports_moved || $change_pct > 10.0} {
   utl::error FLW 962 "The ECO left banned cells, moved a macro or port, or changed too many cells."
