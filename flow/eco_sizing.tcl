@@ -111,7 +111,7 @@ proc eco_macro_outputs_near_limit {corner liberty_corner share} {
     foreach pin [get_pins -of_objects $cell] {
       if {![$pin is_driver]} continue
       set net [get_nets -quiet -of_objects $pin]
-      if {![llength $net]} continue
+      if {![llength $net] || $net eq "NULL"} continue
       set load [$net capacitance $scene max]
       if {$load >= $share * $limit} {
         lappend pins [sta::sta_to_db_pin $pin]
