@@ -139,8 +139,9 @@ proc eco_legalize {} {
 
 # WIRES
 # Every net whose pins changed, or whose cells were added, resized or moved since
-# the snapshot, loses its wires. Returns the counts of changed instances and of
-# nets unrouted.
+# the snapshot, is routed again: it loses its wires here, unless the incremental
+# global router took them away already when its cells moved. Returns the counts of
+# changed instances and of nets to route.
 proc eco_unroute {} {
   set changed {}
   dict for {name state} [eco_instances] {
@@ -149,22 +150,26 @@ proc eco_unroute {} {
     }
   }
   set destroyed 0
+  set open 0
   foreach net [[dict get $::eco block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial]} continue
     set name [$net getName]
     set touched [expr {![dict exists $::eco_snapshot_pins $name] || [dict get $::eco_snapshot_pins $name] ne [eco_net_pins $net]}]
     foreach term [$net getITerms] {
       if {$touched} break
       set touched [dict exists $changed [[$term getInst] getName]]
     }
-    if {$touched} {
+    if {!$touched} continue
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
+    } else {
+      incr open
     }
   }
-  puts "ECO: [dict size $changed] instances added, resized or moved; wires of $destroyed nets removed"
-  incr ::eco_nets_unrouted $destroyed
-  return [list [dict size $changed] $destroyed]
+  puts "ECO: [dict size $changed] instances added, resized or moved; [expr {$destroyed + $open}] nets to route again ($destroyed lost their wires here, $open had none left)"
+  incr ::eco_nets_unrouted [expr {$destroyed + $open}]
+  return [list [dict size $changed] [expr {$destroyed + $open}]]
 }
 
 # ROUTING
