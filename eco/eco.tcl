@@ -60,6 +60,7 @@ proc ports {} {
 
 # BEFORE
 eco_extract before
+eco_read_constraints
 eco_report before
 set start_instances [eco_instances]
 set start_ports [ports]

@@ -40,6 +40,18 @@ proc eco_extract {stage} {
   }
 }
 
+# CONSTRAINTS
+# The port budgets follow the clock tree's mean arrival when the constraints are
+# read (constraints/huallaga_reg.sdc), so they are read again once the extracted
+# parasitics are loaded, as sign-off reads them. Read before the extraction, the
+# budgets of the main level's output ports came out 0.14 ns later, and hold at
+# segment_data[8] read -0.046 ns where the extracted budget gives +0.092 ns.
+proc eco_read_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(HREG_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # REPORT
 # Worst slack and failing endpoints by corner over every path group, then the slew
 # and load violators.

@@ -31,6 +31,7 @@ set eco [dict create \
 # The stage's first part, from the detailed router's database
 proc route_eco_first {} {
   eco_extract before
+  eco_read_constraints
   eco_report before
 
   # CLOCK PIN BUFFERS
@@ -41,9 +42,7 @@ proc route_eco_first {} {
   set clock_pins [hreg_clock_pins_over 0.14]
   if {[llength $clock_pins]} {
     eco_edit [list hreg_clock_pin_buffers $clock_pins]
-    set ::clock_tree_built 1
-    source $::env(HREG_SDC)
-    set_propagated_clock [all_clocks]
+    eco_read_constraints
     eco_extract clock
     eco_report clock
   }
