@@ -43,3 +43,12 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-24-signoff-run,routed ECO stage after clock pin buffers (extracted),-0.134,,-0.071,,0,
 2026-12-24-signoff-run,routed ECO stage after repair_design (first attempt; extracted),-0.941,,0.000,,0,
 2026-12-24-signoff-run,routed ECO stage after driver sizing (second attempt; extracted),0.000,0.000,0.000,,0,1735985
+2026-12-24-clean-make-signoff,global route (estimated wires),-0.130,,,,,
+2026-12-24-clean-make-signoff,routed ECO stage before (extracted),-0.134,,-0.065,,,
+2026-12-24-clean-make-signoff,routed ECO stage after clock pin buffers (extracted),-0.134,,-0.071,,,
+2026-12-24-clean-make-signoff,routed ECO stage final (extracted),0.000,0.000,0.000,,,
+2026-12-24-clean-make-signoff,sign-off huallaga_reg,0.015,,0.046,,0,1736460
+2026-12-24-clean-make-signoff,kit ECO before (updated kit; extracted),-0.354,,0.000,,,
+2026-12-24-clean-make-signoff,kit ECO after first round (extracted),-0.165,,0.000,,,
+2026-12-24-clean-make-signoff,kit ECO final (extracted),-0.004,,0.000,,,
+2026-12-24-clean-make-signoff,sign-off huallaga_reg_eco (DRC not ended; hold met),-0.0036,,,,,
