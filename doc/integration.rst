@@ -159,7 +159,17 @@ Checks of the views
 On the clean run all three passed. The 277 data ports agreed within 1.5 ps
 (worst setup slack 0.1070 ns flat and 0.1076 ns on the model, at
 ``ref_ready``). A copy of the abstract without the ``cam_valid`` pin fails
-the first check, and the target requires that it does. The slow and fast
+the first check, and the target requires that it does.
+
+On the main level of ``make signoff`` of ba2115a the three checks passed
+again: 301 pins, the die outline, and 277 data ports within 2.1 ps (worst
+setup slack 0.0645 ns flat and 0.0648 ns on the model). The same check reads
+worst hold slack -1.3226 ns on both. It times the ports against the ideal
+``clk`` pin with minimum external delays of zero, while the block's clock
+tree puts its input registers about 1.2 to 1.3 ns after that pin at the
+typical corner; this is the input hold time of the model's arcs (the table
+above), which the chip's own tree and latency must cover. Sign-off's hold,
+with the budgets referred to the block's registers, passes. The slow and fast
 models are not compared with flat timing.
 
 Pins
@@ -455,5 +465,11 @@ outline, so the abstract, the pins and the power stripes stay as above.
 final database, and timing models written with the updated kit's
 standard-cell views and the ECO's parasitics. The chip must take the views of
 one level together and never mix them, because the ECO changes cells and
-wiring throughout. The ECO's figures (timing, changed instances and IR drop)
-come with the ECO run and are not known yet.
+wiring throughout. In the ECO run of ``make signoff`` of ba2115a the ECO
+swapped the 3,266 ``a21oi_1`` for ``a21oi_2``, resized 48 further cells,
+added 67 (hold buffers, and buffers beside an SRAM output at 61.21 fF and
+beside an ``o21ai_1`` over the slew limit), 3.70% of the start's instances
+in all, and moved no macro or port. Its sign-off passed IR drop, LVS, the
+slew and load limits and the frozen check; setup misses by 3.6 ps on one
+endpoint inside the block (``u_window_store``, slow corner), which the
+chip cannot mend and which is not signed off.
