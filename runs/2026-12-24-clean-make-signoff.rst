@@ -143,7 +143,16 @@ running when this record was written, so this level has no verdict from this
 run and its figures are not in ``runs/signoff.csv``.
 
 Own checks on the ECO level's netlist and database, run by hand beside its
-sign-off with the same scripts: scan shift through all eight chains PASS,
-no banned instance in ``6_final.odb`` (``eco/banned_cells.py``, 0 of 4
-banned cells); the reset simulation and ``scripts/figures.py`` on this level
-are listed below if they finished before the record was committed.
+sign-off with the same scripts and the same arguments as ``make signoff``
+gives them (work folders of their own): scan shift through all eight chains
+PASS, four-state reset simulation PASS (13 control outputs known in all 610
+cycles), no banned instance in ``6_final.odb`` (``eco/banned_cells.py``,
+0 of 4 banned cells), and ``scripts/figures.py``: band density 61.06% PASS,
+``clk`` skew 589 ps FAIL, SRAM clock advance 0.599 ns FAIL, ``reg_clk`` skew
+47 ps PASS.
+
+Hand-off views of the main level (``make handoff LEVEL=huallaga_reg``, from
+the sign-off run's parasitics): layout views passed (301 pins, the die
+outline), the typical model agreed with flat timing on 277 data ports within
+2.1 ps, and the abstract without ``cam_valid`` was rejected. The ECO level's
+views were not built in this session.
