@@ -155,4 +155,11 @@ Hand-off views of the main level (``make handoff LEVEL=huallaga_reg``, from
 the sign-off run's parasitics): layout views passed (301 pins, the die
 outline), the typical model agreed with flat timing on 277 data ports within
 2.1 ps, and the abstract without ``cam_valid`` was rejected. The ECO level's
-views were not built in this session.
+views (``make handoff LEVEL=huallaga_reg_eco``, the updated kit and that
+level's sign-off parasitics) passed the same checks: 301 pins, the outline,
+and 277 data ports within 2.2 ps. On the check's own port budgets at the
+typical corner (the main level's read +0.0645 ns) its worst port setup slack
+is -0.0192 ns, flat and on the model alike; sign-off's budgets are others,
+and the ECO level's sign-off reads its setup miss inside the block, not at a
+port. Worst port hold reads -1.36 ns on both levels' views, from the check's
+zero minimum delays against the ideal clock pin (``doc/integration.rst``).
