@@ -4,6 +4,10 @@ set out $::env(ECO_OUT)
 set reports $::env(ECO_REPORTS)
 set banned [split [string trim [exec cat $kit/banned_cells.txt]] "\n"]
 set hold_margin 0.05
+# Setup margin of the repair rounds after the first. In the run of ba2115a the
+# second round met setup at 0.000 ns on u_window_store dw_pix[96], and routing
+# the 56 nets of its sized cells left that endpoint at -0.004 ns when extracted.
+set setup_margin 0.02
 set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set cap_scale {slow 1.12 typ 1.00 fast 0.88}
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -100,7 +104,7 @@ eco_report after
 # of their load limit at the slow corner, and cells with no stronger drive that
 # are over a limit. The buffers are routed and extracted, and a second repair
 # round sizes drivers of slow edges on the paths that still fail, recovery
-# included.
+# included, and repairs setup to the setup margin.
 set drivers [lsort -unique [concat \
   [eco_macro_outputs_near_limit slow slow_1p08V_125C 0.9] \
   [eco_unsizeable_violators $dont_use]]]
@@ -110,7 +114,16 @@ if {[llength $drivers]} {
   eco_report outputs
 }
 if {[llength $drivers] || ![eco_clean]} {
-  eco_edit {eco_repair $::dont_use $::hold_margin 1}
+  eco_edit {eco_repair $::dont_use $::hold_margin 1 $::setup_margin}
+}
+
+# THIRD ROUND
+# The second round's edits are extracted as routed; a path or pin that they left
+# failing gets one more round of the same repair.
+eco_extract second
+eco_report second
+if {![eco_clean]} {
+  eco_edit {eco_repair $::dont_use $::hold_margin 1 $::setup_margin}
 }
 if {$fillers} {
   filler_placement $::env(FILL_CELLS)

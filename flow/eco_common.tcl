@@ -207,14 +207,17 @@ proc eco_route {} {
 # that a buffer sized for it is too weak once extracted. Setup is repaired by
 # sizing only for the same reason. With paths set, drivers of slow edges on the
 # paths that still fail at the slow corner are sized up first, recovery checks
-# included. Hold is repaired with buffers, with the margin given.
-proc eco_repair {dont_use hold_margin paths} {
+# included. Hold is repaired with buffers, with the margin given. Setup is repaired
+# to the setup margin given, none unless a caller asks for one: the nets of the
+# sized cells are routed again after the round, and their routed wires can take
+# back a few picoseconds that the repair won on their estimated ones.
+proc eco_repair {dont_use hold_margin paths {setup_margin 0.0}} {
   set_dont_use $dont_use
   eco_size_up_drivers 3 $dont_use
   if {$paths} {
     eco_size_up_paths slow 0.4 3 $dont_use
   }
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 20
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 20
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 }
 
