@@ -13,18 +13,18 @@ These notes give what the chip needs to place, connect, power and time the
 block. What the ports do is in the interface specification, and why the
 block is built as it is, in the design plan.
 
-The views were last built from the run of 4843d6d
-(``runs/2026-12-24-signoff-run.rst``). Its main level is routed, DRC and LVS
-clean and meets setup and hold at every corner in both modes; its sign-off
-verdict is OPEN on one SRAM output load (64.01 fF against 64), and the clock
-skew and SRAM clock advance miss the plan, as ``signoff/pending`` lists. Its
-ECO level still misses setup by 0.213 ns and has six electrical pins open.
+Release 1.0 is the design of 11c4623. Its main level's views are built from
+the database of ``make signoff`` of ba2115a, whose release run at 4f8d7ea
+ended in SIGNOFF PASS, and its ECO level's from ``make eco`` of 4f8d7ea on
+that database, whose release run at 11c4623 ended in SIGNOFF PASS
+(``runs/2026-12-24-release-runs.rst``). Both levels are DRC and LVS clean and
+meet setup and hold at every corner in both modes; the ``clk`` skew and the
+SRAM clock advance miss the plan on both, as ``signoff/pending`` lists.
 Unless noted otherwise, the figures below are from the earlier clean run of
-5765062 and were not measured again on the run of 4843d6d. The outline, the
-pin placement and the power grid are the same in both; since 5765062,
+5765062 and were not measured again on these runs. The outline, the pin
+placement and the power grid are the same in all of them; since 5765062,
 ``scan_en`` is timed as an input in mode shift and the ``scan_out`` ports
 have buffers.
-The views are good for floorplanning and chip timing, not yet for tape-out.
 
 Hand-off views
 --------------
@@ -465,11 +465,11 @@ outline, so the abstract, the pins and the power stripes stay as above.
 final database, and timing models written with the updated kit's
 standard-cell views and the ECO's parasitics. The chip must take the views of
 one level together and never mix them, because the ECO changes cells and
-wiring throughout. In the ECO run of ``make signoff`` of ba2115a the ECO
-swapped the 3,266 ``a21oi_1`` for ``a21oi_2``, resized 48 further cells,
-added 67 (hold buffers, and buffers beside an SRAM output at 61.21 fF and
-beside an ``o21ai_1`` over the slew limit), 3.70% of the start's instances
-in all, and moved no macro or port. Its sign-off passed IR drop, LVS, the
-slew and load limits and the frozen check; setup misses by 3.6 ps on one
-endpoint inside the block (``u_window_store``, slow corner), which the
-chip cannot mend and which is not signed off.
+wiring throughout. The released ECO (``make eco`` of 4f8d7ea) swapped the
+3,266 ``a21oi_1`` for ``a21oi_2``, resized 49 further cells, added 67 (hold
+buffers, and buffers beside an SRAM output at 61.21 fF and beside an
+``o21ai_1`` over the slew limit), 3.70% of the start's instances in all, and
+moved no macro or port. Its release run passed every check: setup +0.032 ns
+and hold +0.049 ns on the updated kit, IR drop, DRC (without the kit's extra
+rules, as at every release of this size), LVS, the slew and load limits and
+the frozen check.

@@ -52,3 +52,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-24-clean-make-signoff,kit ECO after first round (extracted),-0.165,,0.000,,,
 2026-12-24-clean-make-signoff,kit ECO final (extracted),-0.004,,0.000,,,
 2026-12-24-clean-make-signoff,sign-off huallaga_reg_eco (DRC not ended; hold met),-0.0036,,,,,
+2026-12-24-release-runs,sign-off huallaga_reg (release; database of ba2115a),0.015,,0.046,,0,1736460
+2026-12-24-release-runs,kit ECO before (updated kit; extracted),-0.354,,0.000,,,
+2026-12-24-release-runs,kit ECO after first round (extracted),-0.165,,0.000,,,
+2026-12-24-release-runs,kit ECO after second round (20 ps setup margin; extracted),0.000,0.000,0.000,,,
+2026-12-24-release-runs,kit ECO final (extracted),0.000,0.000,0.000,,,
+2026-12-24-release-runs,sign-off huallaga_reg_eco (release),0.032,,0.049,,0,1754870
