@@ -253,11 +253,22 @@ HANDOFF_SIGNOFF = build/signoff/$(LEVEL)
 HANDOFF_OUT = build/handoff/$(LEVEL)
 HANDOFF_CHECK = CHECK_RESULTS=$(HANDOFF_RESULTS) CHECK_KIT=$(HANDOFF_KIT) openroad -exit -no_splash -threads 2
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check model-arcs
 
 handoff:
 	scripts/handoff.sh $(HANDOFF_RESULTS) $(HANDOFF_SIGNOFF) $(HANDOFF_OUT) $(HANDOFF_KIT)
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory model-arcs
+
+# The worst arcs of the three models, as doc/integration.rst tabulates them, at
+# the 23.4 fF output load of the models' index. A load that no index holds must
+# be refused.
+model-arcs:
+	python3 scripts/model_arcs.py --views $(HANDOFF_OUT) > $(HANDOFF_OUT)/model_arcs.rst
+	cat $(HANDOFF_OUT)/model_arcs.rst
+	mkdir -p $(HANDOFF_OUT)/bad
+	! python3 scripts/model_arcs.py --views $(HANDOFF_OUT) --load 0.02 > /dev/null 2> $(HANDOFF_OUT)/bad/model_arcs.log
+	grep 'has no index point at 0.02 pF' $(HANDOFF_OUT)/bad/model_arcs.log
 
 # The layout check must reject an abstract that lost a pin.
 handoff-check:

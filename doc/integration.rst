@@ -98,10 +98,10 @@ delays and on checks (``set_timing_derate -cell_check``), since the input
 checks hold the block's internal data and clock paths.
 
 Arcs are relative to the block's ``clk`` and ``reg_clk`` pins. The block's
-clock tree is inside the arcs, which is why inputs show setup times below
-zero and hold times above a nanosecond.
+clock tree is inside the arcs, which is why hold times at the inputs are
+about a nanosecond or more, and some setup times are below zero.
 
-.. list-table:: Worst arcs of the models, clean run of 5765062 (ns, outputs at 23.4 fF)
+.. list-table:: Worst arcs of the main level's models, release 1.0 (database of ba2115a; ns, outputs at 23.4 fF)
    :header-rows: 1
 
    * - Arc
@@ -109,33 +109,77 @@ zero and hold times above a nanosecond.
      - typical
      - fast
    * - ``clk`` insertion, min to max
-     - 1.825 to 3.314
-     - 1.222 to 2.260
-     - 0.884 to 1.627
+     - 1.679 to 2.917
+     - 1.099 to 1.997
+     - 0.782 to 1.446
    * - ``cam_*`` setup / hold
-     - 0.053 / 2.123
-     - -0.095 / 1.386
-     - -0.101 / 0.988
+     - 0.505 / 1.959
+     - 0.272 / 1.273
+     - 0.126 / 0.907
    * - ``ref_*`` setup / hold
-     - 0.110 / 1.824
-     - -0.102 / 1.313
-     - -0.205 / 1.029
+     - -0.274 / 1.613
+     - -0.321 / 1.141
+     - -0.376 / 0.867
    * - ``reg_*`` setup / hold (``reg_clk``)
-     - -0.124 / 0.394
-     - -0.111 / 0.260
-     - -0.094 / 0.182
+     - -0.096 / 0.413
+     - -0.104 / 0.273
+     - -0.089 / 0.192
    * - ``align_*``, ``segment_*`` clock-to-output
-     - 3.750
-     - 2.383
-     - 1.644
+     - 3.336
+     - 2.154
+     - 1.504
    * - ``ref_ready`` clock-to-output
-     - 4.788
-     - 3.083
-     - 2.114
+     - 4.881
+     - 3.127
+     - 2.136
    * - ``reg_ack``, ``reg_rdata`` clock-to-output (``reg_clk``)
-     - 1.328
-     - 0.838
-     - 0.562
+     - 1.365
+     - 0.863
+     - 0.574
+
+.. list-table:: Worst arcs of the ECO level's models, release 1.0 (make eco of 4f8d7ea; ns, outputs at 23.4 fF)
+   :header-rows: 1
+
+   * - Arc
+     - slow
+     - typical
+     - fast
+   * - ``clk`` insertion, min to max
+     - 1.718 to 2.987
+     - 1.124 to 2.056
+     - 0.799 to 1.497
+   * - ``cam_*`` setup / hold
+     - 0.493 / 2.012
+     - 0.261 / 1.311
+     - 0.117 / 0.935
+   * - ``ref_*`` setup / hold
+     - -0.231 / 1.667
+     - -0.304 / 1.182
+     - -0.371 / 0.896
+   * - ``reg_*`` setup / hold (``reg_clk``)
+     - -0.081 / 0.416
+     - -0.096 / 0.275
+     - -0.085 / 0.193
+   * - ``align_*``, ``segment_*`` clock-to-output
+     - 3.412
+     - 2.205
+     - 1.539
+   * - ``ref_ready`` clock-to-output
+     - 5.013
+     - 3.210
+     - 2.192
+   * - ``reg_ack``, ``reg_rdata`` clock-to-output (``reg_clk``)
+     - 1.377
+     - 0.869
+     - 0.578
+
+``make model-arcs`` (run by ``make handoff``) writes these rows with
+``scripts/model_arcs.py`` into ``build/handoff/LEVEL/model_arcs.rst``. On
+the ECO level, with 8% heavier wires and the swapped cells, the clock
+insertion and the ``clk`` clock-to-output arcs are 2.2 to 3.5% longer (up to
+0.132 ns, ``ref_ready`` at the slow corner), the ``reg_clk`` ones 0.5 to
+0.9%, and the input setup and hold figures move by at most 0.054 ns. A chip
+that takes the ECO level must time it on the ECO level's models.
 
 The constraint files are the block's own, as sign-off reads them, with the
 port delays referred to the block register whose clock arrival is nearest the
