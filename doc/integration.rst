@@ -432,22 +432,32 @@ into ``signoff/huallaga_reg.sources.toml``). If the chip's straps are placed
 differently, the IR figure no longer holds and the sources must be rewritten
 and the analysis repeated.
 
-.. list-table:: Static IR drop, clean run of 5765062 (mode ``func``, workload activity)
+.. list-table:: Static IR drop, release runs of 1.0 (mode ``func``, workload activity)
    :header-rows: 1
 
    * - Net
-     - Worst drop
-     - Share of the 3% limit
+     - main level: worst drop
+     - share of the 3% limit
+     - ECO level: worst drop
+     - share of the 3% limit
    * - ``VDD``
-     - 1.78 mV (0.1485%)
-     - 5.0%
+     - 2.35 mV (0.196%)
+     - 6.5%
+     - 2.42 mV (0.202%)
+     - 6.7%
    * - ``VSS``
-     - 1.67 mV (0.139%)
-     - 4.6%
+     - 1.62 mV (0.135%)
+     - 4.5%
+     - 1.67 mV (0.140%)
+     - 4.7%
 
-The drops of the block and of the chip add, so the chip's grid down to the
-crossings may use the remaining 2.85% of the supply. The block drew
-148.21 mW in that run's power analysis.
+Both worst points lie at clock buffers of the tree's fourth level near
+(1,568, 918) and (1,610, 915) um. The drops of the block and of the chip add,
+so the chip's grid down to the crossings may use the remaining 2.80% of the
+supply. The block drew 152.38 mW (main level) and 154.92 mW (ECO level) in
+the release runs' power analysis, 58.8 and 59.6 mW of it in the clock
+network. The clean run of 5765062 had read 1.78 and 1.67 mV at 148.21 mW;
+where the drop grew since was not analysed.
 
 Keep-outs and halos
 -------------------
