@@ -392,7 +392,7 @@ Test
 The block has full scan with eight chains, stitched by the flow after global
 placement. No chain mixes clocks.
 
-.. list-table:: Chains of the clean run of 5765062
+.. list-table:: Chains of release 1.0, both levels (the scan-shift simulation of each level's final netlist)
    :header-rows: 1
 
    * - Chains
@@ -400,13 +400,13 @@ placement. No chain mixes clocks.
      - Flip-flops
    * - ``scan_in[0..6]`` to ``scan_out[0..6]``
      - ``clk``
-     - 1,993 in six chains and 1,992 in one
+     - 2,009 in chain 0 and 2,008 in each of the other six
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``reg_clk``
      - 80
 
 Shifting takes ``test_mode`` and ``scan_en`` at 1 and both clocks at 25 MHz,
-so a full load of the longest chain takes 1,993 cycles (79.7 us). Capture is
+so a full load of the longest chain takes 2,009 cycles (80.4 us). Capture is
 with ``scan_en`` at 0 and ``test_mode`` still at 1, which enables every clock
 gate. In functional operation both must be tied or driven to 0.
 
