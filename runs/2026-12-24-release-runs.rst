@@ -30,6 +30,10 @@ again by ``make eco`` at 4f8d7ea, from that run's main ``6_final.odb``.
        11c4623
    * - 18:29 to 18:40
      - ``make handoff LEVEL=huallaga_reg_eco``
+   * - 18:32 to 20:47
+     - the main level's routing step again, at 11c4623 (below)
+   * - 18:33 to 20:58
+     - the ECO level's DRC with the kit's extra rules (below)
 
 Main level, huallaga_reg: release run
 -------------------------------------
@@ -118,7 +122,8 @@ modes, updated kit), power 154.92 mW, cell area 1,754,870 um2, wire length
 cells that kept their master, and finds none; the command's 2.3% (about
 2,100 cells) is read as resized cells that legalization placed anew, an
 inference from the two counts, since the command's list was not read. Its DRC too ran without the kit's extra rules
-(the release rule above); the run of those rules on this GDS is below.
+(the release rule above); those rules passed on this GDS in a run of their
+own (below).
 
 Own checks of the ECO level on the same netlist and database: scan shift
 through all eight chains PASS, four-state reset simulation PASS (13 control
@@ -148,3 +153,38 @@ What these runs leave open
   That stage was run again at 11c4623 to compare (below).
 - The two clock figures of the plan miss on both levels (577 and 589 ps
   skew, 0.592 and 0.599 ns advance).
+
+The kit's extra DRC rules on the ECO level
+------------------------------------------
+
+18:33 to 20:58: ``signoff run signoff/huallaga_reg_eco.toml --only drc``
+at 11c4623, into a folder of its own, with the extra rules that a release
+leaves out::
+
+   PASS  drc          3 of 3 items passed, 7845 s
+   SIGNOFF PARTIAL huallaga_reg_eco (not signed off): 1 passed; ...
+
+It ran 862 KLayout rules on the ECO level's GDS and found no marker, the
+SRAMs read as black boxes and density not checked, as in every DRC run here.
+
+The main level's routing stage at 11c4623
+-----------------------------------------
+
+18:32 to 20:47: the flow's detailed routing step (``do-5_2_route``,
+14 threads), with its routed ECO stage, run again at 11c4623 in a flow
+variant of its own, from the ``5_1_grt.odb`` and ``5_1_grt.sdc`` of the run
+of ba2115a. ``flow/eco_common.tcl`` is read by no stage before it. Results:
+
+- the detailed router's progress lines (253, every iteration's violation
+  counts) equal the run of ba2115a's, and its database before the routed
+  ECO stage (``5_2_route_drt.odb``) is byte for byte the same;
+- the routed ECO stage reported the same steps (8 clock pin buffers, 563
+  then 3 and 126 instances changed) and met setup and hold at both loaded
+  corners;
+- the DEF written from its ``5_2_route.odb`` is byte for byte the DEF of the
+  run of ba2115a's, and its final extraction equals that run's apart from
+  the date line. The two ``.odb`` files themselves differ in some bytes of
+  the same total size, which the DEF does not show.
+
+So the change of 4f8d7ea leaves the main level's routed database as it
+was; fill, GDS and sign-off after it were not run again.

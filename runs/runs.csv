@@ -58,3 +58,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-24-release-runs,kit ECO after second round (20 ps setup margin; extracted),0.000,0.000,0.000,,,
 2026-12-24-release-runs,kit ECO final (extracted),0.000,0.000,0.000,,,
 2026-12-24-release-runs,sign-off huallaga_reg_eco (release),0.032,,0.049,,0,1754870
+2026-12-24-release-runs,main routed ECO stage again at 11c4623 (extracted; DEF same as ba2115a),0.000,0.000,0.000,,,
