@@ -59,3 +59,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-24-release-runs,kit ECO final (extracted),0.000,0.000,0.000,,,
 2026-12-24-release-runs,sign-off huallaga_reg_eco (release),0.032,,0.049,,0,1754870
 2026-12-24-release-runs,main routed ECO stage again at 11c4623 (extracted; DEF same as ba2115a),0.000,0.000,0.000,,,
+2026-12-24-clean-release-make-signoff,routed ECO stage before (extracted),-0.134,,-0.065,,,
+2026-12-24-clean-release-make-signoff,routed ECO stage final (extracted),0.000,0.000,0.000,,,
+2026-12-24-clean-release-make-signoff,sign-off huallaga_reg (release),0.015,,0.046,,0,1736464
+2026-12-24-clean-release-make-signoff,kit ECO before (updated kit; extracted),-0.354,,0.000,,,
+2026-12-24-clean-release-make-signoff,kit ECO after first round (extracted),-0.164,,0.000,,,
+2026-12-24-clean-release-make-signoff,kit ECO final (extracted),0.000,0.000,0.000,,,
+2026-12-24-clean-release-make-signoff,sign-off huallaga_reg_eco (release),0.029,,0.049,,0,1754875
