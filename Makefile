@@ -31,7 +31,8 @@ CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json \
   --global-placed $(REPORTS)/placed_design_3_3_place_gp.json --placed $(REPORTS)/placed_design_3_5_place_dp.json
 
-.PHONY: synth floorplan-plan floorplan place place-report place-image layout-image cts grt route gds signoff
+.PHONY: synth floorplan-plan floorplan place place-report place-image layout-image unit-image pin-table
+.PHONY: cts grt route gds signoff
 .PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
 .PHONY: test model-test cases-check bench
@@ -72,6 +73,24 @@ place-image:
 layout-image:
 	klayout -zz -r scripts/layout_image.py -rd gds=$(RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$(REPORTS)/6_final.png
+
+# Cells coloured by their unit, with the macros named, from any placed database;
+# UNIT_RUN names the run in the legend.
+UNIT_ODB ?= $(RESULTS)/4_cts.odb
+UNIT_IMAGE ?= $(REPORTS)/4_cts_units.png
+unit-image:
+	UNIT_ODB=$(UNIT_ODB) UNIT_RECTANGLES=$(basename $(UNIT_IMAGE)).txt \
+	  openroad -exit -no_splash -threads 2 scripts/placement_units.tcl
+	klayout -zz -r scripts/unit_image.py -rd rectangles=$(basename $(UNIT_IMAGE)).txt -rd out=$(UNIT_IMAGE) \
+	  -rd run="$(UNIT_RUN)"
+
+# The pin table of doc/integration.rst, whose title names the run, for example
+# make pin-table PIN_RUN="the clean build of 219df69 of 2026-12-25".
+PIN_ODB ?= $(RESULTS)/6_final.odb
+PIN_TABLE ?= $(REPORTS)/pin_table.rst
+pin-table:
+	PIN_ODB=$(PIN_ODB) PIN_RUN="$(PIN_RUN)" PIN_TABLE=$(PIN_TABLE) \
+	  openroad -exit -no_splash -threads 2 scripts/pin_table.tcl
 
 cts: place
 	$(ORFS) cts

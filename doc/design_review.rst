@@ -7,9 +7,9 @@ changes; budgets). A second review of the plan added five cases. Findings 1
 to 13 each come with a failing case that was worked through the plan by
 hand, and finding 14 came up while the long bench case was written. Later
 findings (15 to 17) came from a read of the landed design and its sign-off
-reports. Each row gives the fix that the design now carries and the bench
-run, flow run or check that covers it. Bench runs are named by their
-``+case=`` argument.
+reports, and 18 to 20 from a read of release 1.0. Each row gives the fix
+that the design now carries and the bench run, flow run or check that covers
+it. Bench runs are named by their ``+case=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,44 @@ run, flow run or check that covers it. Bench runs are named by their
        9b82e79. No comment names a run. Two reasons still quote a measured
        figure (the 18% load estimate behind the repair margins and the 501 ps
        of clock slew behind the clock-gate clones).
+   * - 18
+     - The kit ECO's stage report counted as moved only cells that kept their
+       master. For ``make eco`` of 4f8d7ea it read moved 0, while sign-off's
+       ``eco_moved_pct`` read 2.327% (about 2,100 cells).
+     - minor
+     - A cell counts as moved when its place or orientation changed, resized
+       or not. The report gives the count as a share of the start's
+       instances, with how many of them were resized and the count that kept
+       their master beside it. The macro and port checks are unchanged.
+     - The count alone in an OpenROAD session on ``3_place.odb`` of the
+       clean build of 219df69 of 2026-12-25 against a copy with one cell
+       moved, one turned in place, one resized and moved and one resized in
+       place: moved 3 (1 resized, 2 kept their master), resized 2, and no
+       other instance differs. A copy with one SRAM and the ``clk`` pin moved
+       reads 1 macro and 1 port moved. ``make eco`` has not run with it.
+   * - 19
+     - The pin table of the integration notes still gave the clean run of
+       5765062. The clean build of 219df69 places ``clk`` at 1,704.78 um and
+       ``rst_n`` at 1,578.78 um, where the table gave 1,708.98 and
+       1,425.48 um.
+     - moderate
+     - ``make pin-table`` writes the table from a database, with the run
+       named in its title, and fails on a missing or unplaced port or a port
+       in no group. The notes carry its output for the clean build of
+       219df69.
+     - ``make pin-table`` on ``3_place.odb`` and ``4_cts.odb`` of the clean
+       build of 219df69 of 2026-12-25 (the same places). It fails on copies
+       of ``4_cts.odb`` without ``cam_data[5]``, with the ``clk`` pin removed
+       and the ``reg_ack`` pin unplaced, and with an extra port.
+   * - 20
+     - The README's only pictures were routed layouts with every layer
+       drawn, in which the macros, the logic band and the clock tree could
+       not be told apart.
+     - minor
+     - ``make unit-image`` draws a placed database with the SRAMs outlined
+       and named, each cell in the colour of its top-level unit, clock tree
+       cells and other flow buffers apart, and a legend. Numbered logic cells
+       take the unit of the registers that they feed.
+     - The picture of ``4_cts.odb`` of the clean build of 219df69 of
+       2026-12-25 in the README, looked at: each unit of more than 100
+       cells can be found by its colour.

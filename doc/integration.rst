@@ -21,10 +21,12 @@ that database, whose release run at 11c4623 ended in SIGNOFF PASS
 meet setup and hold at every corner in both modes; the ``clk`` skew and the
 SRAM clock advance miss the plan on both, as ``signoff/pending`` lists.
 Unless noted otherwise, the figures below are from the earlier clean run of
-5765062 and were not measured again on these runs. The outline, the pin
-placement and the power grid are the same in all of them; since 5765062,
-``scan_en`` is timed as an input in mode shift and the ``scan_out`` ports
-have buffers.
+5765062 and were not measured again on these runs. The outline and the power
+grid are the same in all of them; since 5765062, ``scan_en`` is timed as an
+input in mode shift and the ``scan_out`` ports have buffers. The pins are
+placed next to the cells that they reach, so their places changed with the
+design after 5765062. The pin table is from the clean build of 219df69 of
+2026-12-25, whose design is that of release 1.0.
 
 Hand-off views
 --------------
@@ -220,14 +222,30 @@ Pins
 ----
 
 Every signal pin sits on the outline, on Metal3 on the west and east edges
-and on Metal2 on the north and south edges. ``scripts/pin_edges.tcl`` prints
-them by edge from a database (``PIN_ODB=PATH``, ``PIN_LIST=1`` for every pin
-in order). The pin placer orders the bits of a bus by the cells that they
-reach, so a bus is not in bit order along its edge. The table gives each
-group's span, measured from the south edge for west and east pins and from the
-west edge for north and south pins.
+and on Metal2 on the north and south edges. The pin placer orders the bits of
+a bus by the cells that they reach, so a bus is not in bit order along its
+edge. The table gives each group's span, measured from the south edge for
+west and east pins and from the west edge for north and south pins.
 
-.. list-table:: Pins of the clean run of 5765062 (um)
+``make pin-table PIN_RUN=NAME`` writes the table with
+``scripts/pin_table.tcl`` from a database (``PIN_ODB``), titled with the name
+of its run. It writes nothing and fails when a port of a group is missing or
+unplaced, or a port is in no group. The table below is its output for
+``4_cts.odb`` of the clean build of 219df69 of 2026-12-25, whose pins are
+those of its ``3_place.odb``. The release views are built from the database
+of ba2115a, and the table was not compared with their abstract.
+``scripts/pin_edges.tcl`` prints every pin in order (``PIN_ODB=PATH``,
+``PIN_LIST=1``).
+
+The clock tree of the next release moves ``clk`` along the west edge, from
+y = 1,704.78 um to y = 835.38 um in the runs of 2026-12-25, halfway between
+the lowest and highest flip-flops, where the trunk to them is shortest. The
+chip's ``clk`` route must follow. The other pins are placed around it by the
+pin placer, and their places are given with that release.
+
+.. Written by make pin-table (scripts/pin_table.tcl) from 4_cts.odb.
+
+.. list-table:: Pins of the clean build of 219df69 of 2026-12-25 (um)
    :header-rows: 1
 
    * - Edge
@@ -237,15 +255,15 @@ west edge for north and south pins.
    * - west
      - Metal3
      - ``cam_data[0..31]``
-     - 873.18 to 1,215.48
+     - 877.38 to 1,232.28
    * - west
      - Metal3
      - ``cam_sof``, ``cam_sol``, ``cam_valid``, ``rst_n``
-     - 1,425.48 to 1,444.38
+     - 1,450.68 to 1,578.78
    * - west
      - Metal3
      - ``clk``
-     - 1,708.98
+     - 1,704.78
    * - north
      - Metal2
      - ``ref_data[0..63]``, ``ref_sof``, ``ref_sol``, ``ref_valid``, ``ref_ready``
@@ -253,27 +271,27 @@ west edge for north and south pins.
    * - east
      - Metal3
      - ``align_data[0..63]``, ``align_valid``, ``align_sol``
-     - 7.98 to 957.18
+     - 1.68 to 952.98
    * - east
      - Metal3
      - ``segment_data[0..31]``, ``segment_valid``
-     - 369.18 to 759.78
+     - 171.78 to 755.58
    * - south
      - Metal2
      - ``reg_addr[0..7]``, ``reg_write``, ``reg_req``, ``reg_rst_n``, ``reg_clk``
-     - 9.12 to 71.52
+     - 6.72 to 85.92
    * - south
      - Metal2
      - ``reg_wdata[0..31]``
-     - 1.92 to 215.52
+     - 1.92 to 220.32
    * - south
      - Metal2
      - ``reg_ack``, ``reg_rdata[0..31]``
-     - 88.32 to 289.92
+     - 90.72 to 292.32
    * - south
      - Metal2
      - ``scan_in[0..7]``, ``scan_out[0..7]``, ``scan_en``, ``test_mode``
-     - 64.32 to 153.12
+     - 66.72 to 126.72
 
 The reference pins enter above the spine between the two bank columns, where
 the fill data runs down. The register and test pins share the west end of the

@@ -131,10 +131,14 @@ if {$fillers} {
 global_connect
 
 # CHANGE COUNT
+# Legalization leaves new and resized cells free to move, so a cell counts as moved
+# when its place or orientation changed, whatever its master.
 set added 0
 set removed 0
 set resized 0
 set moved 0
+set moved_resized 0
+set moved_same_master 0
 set macros_moved 0
 dict for {name state} $start_instances {
   set inst [$block findInst $name]
@@ -143,10 +147,16 @@ dict for {name state} $start_instances {
     continue
   }
   lassign $state master location orient
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
-  } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+  set new_master [expr {[[$inst getMaster] getName] ne $master}]
+  set new_place [expr {[$inst getLocation] ne $location || [$inst getOrient] ne $orient}]
+  if {$new_place} {
     incr moved
+    incr moved_resized $new_master
+  }
+  if {$new_master} {
+    incr resized
+  } elseif {$new_place} {
+    incr moved_same_master
     if {[[$inst getMaster] isBlock]} { incr macros_moved }
   }
 }
@@ -163,10 +173,12 @@ foreach inst [$block getInsts] {
 }
 set start_count [dict size $start_instances]
 set change_pct [expr {100.0 * ($added + $removed + $resized) / $start_count}]
+set moved_pct [expr {100.0 * $moved / $start_count}]
 set summary [open $reports/eco_changes.txt w]
 puts $summary [format "start instances %d (fill cells left out)" $start_count]
 puts $summary [format "added %d removed %d resized %d = %.2f %% of the start (at most 10 %%)" $added $removed $resized $change_pct]
-puts $summary [format "moved %d, nets routed again %d (summed over the rounds)" $moved $::eco_nets_unrouted]
+puts $summary [format "moved %d = %.2f %% of the start (%d of them resized, %d kept their master)" $moved $moved_pct $moved_resized $moved_same_master]
+puts $summary [format "nets routed again %d (summed over the rounds)" $::eco_nets_unrouted]
 puts $summary [format "banned instances left %d, macros moved %d, ports changed %d" $left $macros_moved $ports_moved]
 close $summary
 puts [exec cat $reports/eco_changes.txt]
