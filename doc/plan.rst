@@ -652,18 +652,48 @@ address, write-data and read-data holding registers). Each crossing is
 bounded in the constraints by a maximum delay of one ``clk`` period.
 
 The SRAM address, data and enable pins need about 1.0 ns of hold at the slow
-corner and 0.4 ns at the fast one. The SRAM clock pins are therefore taken
-from an early point of the tree, about 0.8 ns ahead of the flip-flops at the
-slow corner, so that the registers at the pins meet hold by their own
-clock-to-output. The read path gains the same time: 5.3 ns clock-to-output
-plus 0.8 ns advance leaves about 2 ns for the register at the pins.
+corner and 0.4 ns at the fast one. The SRAM clock pins are therefore clocked
+about 0.8 ns ahead of the flip-flops at the slow corner, so that the
+registers at the pins meet hold by their own clock-to-output. The read path
+gains the same time: 5.3 ns clock-to-output plus 0.8 ns advance leaves about
+2 ns for the register at the pins.
 
-Each SRAM clock pin has a buffer of its own beside the macro, fed from one
-branch per macro column, so that the pin sees a fast edge at the end of a
-column-long net.
+The tree is built from the floorplan in three parts:
 
-The tree keeps to the kit's fanout limit of 8, and skew among the flip-flops
-at the slow corner is planned at 150 ps or less. Clock gates
+- The ``clk`` pin sits on the west edge halfway up the flip-flops (between
+  the 2nd and 98th percentile of their heights), and a root buffer beside it
+  drives a trunk east along the pin's row.
+- The sinks are split by region: the band in a grid of four by two, the two
+  side strips, the spine, and each channel on either side of the spine.
+  Each region has one tap for its ungated flip-flops, below which the tree
+  builder builds a subtree, and one tap for every group of up to eight clock
+  gates within 400 um, which drives the gates directly. The builder also
+  builds the gated clocks and ``reg_clk``.
+- Each region takes one branch from the nearest trunk stage to the centre of
+  its taps, where fan buffers of up to eight loads spread to the taps. The
+  SRAM clock pins of each macro column are fed from a column buffer on the
+  spine's edge by branches of equal stage count, and the column buffer takes
+  its own branch from the trunk.
+
+Trunk, branches and fans have a buffer (``sg13g2_buf_16``) at least every
+400 um. At the slow corner such a stage costs about 0.14 ns on 200 um of
+wire and 0.18 ns on 400 um. The farthest region lies about 2.7 mm from the
+pin, so 200 um stages would spend 1.9 ns in the trunk alone, and the
+insertion delay would exceed that of the first tree.
+
+A delay run of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` in front of every tap,
+clock gate and SRAM column buffer balances the tree. Each run makes up what
+its point lacks against the latest point without a run, measured at the slow
+corner on the placement estimate, and the SRAM columns aim at the advance
+ahead of that point. Trunk, branch, fan and SRAM nets carry a routing rule
+of double spacing, and every clock net that drives buffers is routed on
+Metal3 to Metal5, so that the routed tree keeps the delays that it was
+balanced with.
+
+The tree builder's leaves are ``sg13g2_buf_4``, each driving up to eight
+clock pins within 100 um, and ``sg13g2_buf_8`` drives the levels above. The
+tree keeps to the kit's fanout limit of 8, and skew among the flip-flops at
+the slow corner is planned at 150 ps or less. Clock gates
 (``sg13g2_slgcp_1`` behind ``hreg_clock_gate``) gate the window store's stages,
 the SAD accumulators, the tracker's state and the register file.
 

@@ -56,12 +56,15 @@ export PRE_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/release_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree, leaves included, and the clock gates
-# are clustered as tightly as the flip-flops. Levels are balanced across the gates,
-# whose subtrees are otherwise deeper than the free flip-flops' tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 300
+# The builder works below the region taps that flow/clock_taps.tcl makes, and
+# flow/clock_trunk.tcl builds the trunk above them after the tree. The kit's
+# fanout limit of 8 binds the tree, leaves included. A leaf drives eight clock
+# pins within 100 um (about 60 fF), which sg13g2_buf_4 does with 0.13 ns of
+# slew at the slow corner, and sg13g2_buf_8 drives the levels above.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
+  -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL = $(HREG_ROOT)/flow/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HREG_ROOT)/flow/cts_repair.tcl
@@ -72,6 +75,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MAKE_TRACKS = $(HREG_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(HREG_ROOT)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HREG_ROOT)/flow/clock_report.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Setup and hold are repaired once more on the routed database with the
 # sign-off extraction, and the changes are routed incrementally.

@@ -86,3 +86,5 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 950 "Took [llength $::hreg_sram_clock_pins] SRAM clock pins off the tree."
+
+source [file join [file dirname [info script]] clock_taps.tcl]

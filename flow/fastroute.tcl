@@ -9,3 +9,6 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Clock nets that drive buffers are kept off Metal2 and its crowding.
+set_routing_layers -clock Metal3-$::env(MAX_ROUTING_LAYER)

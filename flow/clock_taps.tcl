@@ -1,0 +1,251 @@
+# CLOCK REGIONS
+# The clk sinks are split by floorplan region: the band in a grid, the two side
+# strips beside the macro block, the spine, and each channel on either side of
+# the spine. Each region gets one tap for its flip-flops and one for its clock
+# gates, and the tree builder builds below the taps alone. The trunk from the
+# port to the taps is built after the tree by flow/clock_trunk.tcl.
+source $::env(HREG_FLOORPLAN)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+lassign $floorplan_core core_x0 core_y0 core_x1 core_y1
+lassign $floorplan_band band_x0 band_y0 band_x1 band_y1
+lassign $floorplan_macro_block block_x0 block_y0 block_x1 block_y1
+lassign $floorplan_spine spine_x0 spine_y0 spine_x1 spine_y1
+
+set band_columns 4
+set band_rows 2
+set regions {}
+for {set column 0} {$column < $band_columns} {incr column} {
+  for {set row 0} {$row < $band_rows} {incr row} {
+    set x0 [expr {$band_x0 + ($band_x1 - $band_x0) * $column / $band_columns}]
+    set x1 [expr {$band_x0 + ($band_x1 - $band_x0) * ($column + 1) / $band_columns}]
+    set y0 [expr {$band_y0 + ($band_y1 - $band_y0) * $row / $band_rows}]
+    set y1 [expr {$band_y0 + ($band_y1 - $band_y0) * ($row + 1) / $band_rows}]
+    lappend regions [list band_${column}_$row $x0 $y0 $x1 $y1]
+  }
+}
+lappend regions [list strip_west $core_x0 $block_y0 $block_x0 $core_y1]
+lappend regions [list strip_east $block_x1 $block_y0 $core_x1 $core_y1]
+lappend regions [list spine $spine_x0 $spine_y0 $spine_x1 $spine_y1]
+foreach entry $floorplan_partial_blockages {
+  lassign $entry name density box
+  if {![string match channel_* $name]} {
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  lappend regions [list ${name}_west $x0 $y0 $spine_x0 $y1]
+  lappend regions [list ${name}_east $spine_x1 $y0 $x1 $y1]
+}
+
+# Distance from a point to a region, zero inside it
+proc region_distance {region x y} {
+  lassign $region name x0 y0 x1 y1
+  set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+  set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+  return [expr {$dx + $dy}]
+}
+
+# PORT NET BUFFERS
+# Placement's repair buffers the port net for wire length. Those buffers are
+# taken out, so that every sink hangs on the port net and finds its tap.
+set clock_net [[$block findBTerm clk] getNet]
+proc port_net_buffers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
+  return $names
+}
+
+# remove_buffers with no match takes out every buffer of the design, so each
+# name is checked first.
+for {set pass 0} {$pass < 8} {incr pass} {
+  set names [port_net_buffers $clock_net]
+  if {![llength $names]} {
+    break
+  }
+  if {[llength [get_cells $names]] != [llength $names]} {
+    utl::error FLW 1003 "Port net buffers not found by name: $names"
+  }
+  remove_buffers {*}$names
+  utl::info FLW 1004 "Took [llength $names] buffers off the clk port net."
+}
+if {[llength [port_net_buffers $clock_net]]} {
+  utl::error FLW 1005 "Buffers left on the clk port net: [port_net_buffers $clock_net]"
+}
+
+# SINKS BY REGION
+set groups [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {double($x) / $micron}]
+  set y [expr {double($y) / $micron}]
+  set best ""
+  set best_distance 1e9
+  foreach region $regions {
+    set distance [region_distance $region $x $y]
+    if {$distance < $best_distance} {
+      set best [lindex $region 0]
+      set best_distance $distance
+    }
+  }
+  set kind [expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? "gate" : "flop"}]
+  dict lappend groups "$best $kind" [list $iterm $x $y]
+}
+
+# TAPS
+# A tap sits at its sinks' centre of gravity and drives them all. Its input stays
+# on the port net until the trunk is built. The clock gates of a region are split
+# into groups of at most eight within 400 um, each with a tap of its own that
+# drives them directly, so that a gated flip-flop is not more than one gate and
+# its own subtree below the trunk.
+proc split_group {sinks} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 8 && $width <= 400 && $height <= 400} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 $half-1]] [split_group [lrange $sorted $half end]]]
+}
+
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::hreg_clock_taps {}
+set tap_nets {}
+dict for {key sinks} $groups {
+  lassign $key region kind
+  set groups_here [expr {$kind eq "gate" ? [split_group $sinks] : [list $sinks]}]
+  set index 0
+  foreach group $groups_here {
+    set name [expr {$kind eq "gate" ? "hreg_clock_tap_${region}_gate_$index" : "hreg_clock_tap_${region}_flop"}]
+    set tap [odb::dbInst_create $block $tap_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    [$tap findITerm A] connect $clock_net
+    [$tap findITerm X] connect $net
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $tap setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $tap setPlacementStatus PLACED
+    lappend ::hreg_clock_taps [list $tap $kind $region]
+    if {$kind eq "flop"} {
+      lappend tap_nets [$net getName]
+    }
+    utl::info FLW 1001 [format "Clock tap %s: %d sinks around (%.0f, %.0f) um." $name [llength $group] $x $y]
+    incr index
+  }
+}
+
+# GATED CLOCKS
+# Each clock gate drives a root buffer beside it, and the root one leaf buffer
+# for every group of up to eight flip-flops within 100 um, through a middle
+# level where a gate has more than eight groups. A gated flip-flop then sits
+# two or three buffers below its gate, where the tree builder put three or
+# four.
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+set middle_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+# A buffer at the centre of a group of loads, driving them on a net of its own
+proc drive_group {master name group} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $group {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+proc split_loads {loads count span} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $count && $width <= $span && $height <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $count $span] \
+    [split_loads [lrange $sorted $half end] $count $span]]
+}
+
+set gated_leaves 0
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set prefix "hreg_gated_[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]"
+  set leaves {}
+  set index 0
+  foreach group [split_loads $loads 8 100] {
+    lappend leaves [drive_group $leaf_master ${prefix}_leaf_$index $group]
+    incr index
+  }
+  incr gated_leaves [llength $leaves]
+  if {[llength $leaves] > 8} {
+    set middles {}
+    set index 0
+    foreach group [split_loads $leaves 8 1e9] {
+      lappend middles [drive_group $middle_master ${prefix}_middle_$index $group]
+      incr index
+    }
+    set leaves $middles
+  }
+  set root [drive_group $root_master ${prefix}_root $leaves]
+  [lindex $root 0] connect $gated
+  lassign [$gate getLocation] x y
+  [[lindex $root 0] getInst] setLocation $x $y
+}
+utl::info FLW 1006 "$gated_leaves leaf buffers below the clock gates."
+
+# TREE NETS
+# With a net list the builder buffers only the nets named: the flip-flop taps
+# and reg_clk. The clock gates' taps and the gated clocks are built above.
+set tree_nets $tap_nets
+lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets [list [join $tree_nets { }]]"
+utl::info FLW 1002 "[llength $::hreg_clock_taps] clock taps; the tree builder takes [llength $tree_nets] nets."
