@@ -663,8 +663,9 @@ The tree is built from the floorplan in three parts:
 - The ``clk`` pin sits on the west edge halfway up the flip-flops (between
   the 2nd and 98th percentile of their heights), and a root buffer beside it
   drives a trunk east along the pin's row.
-- The sinks are split by region: the band in a grid of four by two, the two
-  side strips, the spine, and each channel on either side of the spine.
+- The sinks are split by region, each about 300 um on a side: the band in
+  eight columns and four rows, each side strip and the spine in three, and
+  each half of a channel in three.
   Each region has one tap for its ungated flip-flops, below which the tree
   builder builds a subtree, and one tap for every group of up to eight clock
   gates within 400 um, which drives the gates directly. The builder also
@@ -684,8 +685,8 @@ insertion delay would exceed that of the first tree.
 A delay run of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` in front of every tap,
 clock gate and SRAM column buffer balances the tree. Each run makes up what
 its point lacks against the latest point without a run, measured at the slow
-corner on the placement estimate, and the SRAM columns aim at the advance
-ahead of that point. Trunk, branch, fan and SRAM nets carry a routing rule
+corner on the placement estimate with the wire values of Metal3 to Metal5,
+and the SRAM columns aim at the advance ahead of that point. Trunk, branch, fan and SRAM nets carry a routing rule
 of double spacing, and every clock net that drives buffers is routed on
 Metal3 to Metal5, so that the routed tree keeps the delays that it was
 balanced with.

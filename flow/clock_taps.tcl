@@ -1,7 +1,7 @@
 # CLOCK REGIONS
-# The clk sinks are split by floorplan region: the band in a grid, the two side
-# strips beside the macro block, the spine, and each channel on either side of
-# the spine. Each region gets one tap for its flip-flops and one for its clock
+# The clk sinks are split by floorplan region: the band, the two side strips
+# beside the macro block, the spine, and each channel on either side of the
+# spine. Each region gets one tap for its flip-flops and one for its clock
 # gates, and the tree builder builds below the taps alone. The trunk from the
 # port to the taps is built after the tree by flow/clock_trunk.tcl.
 source $::env(HREG_FLOORPLAN)
@@ -13,29 +13,34 @@ lassign $floorplan_band band_x0 band_y0 band_x1 band_y1
 lassign $floorplan_macro_block block_x0 block_y0 block_x1 block_y1
 lassign $floorplan_spine spine_x0 spine_y0 spine_x1 spine_y1
 
-set band_columns 4
-set band_rows 2
-set regions {}
-for {set column 0} {$column < $band_columns} {incr column} {
-  for {set row 0} {$row < $band_rows} {incr row} {
-    set x0 [expr {$band_x0 + ($band_x1 - $band_x0) * $column / $band_columns}]
-    set x1 [expr {$band_x0 + ($band_x1 - $band_x0) * ($column + 1) / $band_columns}]
-    set y0 [expr {$band_y0 + ($band_y1 - $band_y0) * $row / $band_rows}]
-    set y1 [expr {$band_y0 + ($band_y1 - $band_y0) * ($row + 1) / $band_rows}]
-    lappend regions [list band_${column}_$row $x0 $y0 $x1 $y1]
+# Regions are cut to about 300 um on a side, which the tree builder spans with
+# a few levels and little skew: the band in eight columns and four rows, each
+# side strip and the spine in three, and each half of a channel in three.
+proc cut_box {name box columns rows} {
+  lassign $box x0 y0 x1 y1
+  set pieces {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      lappend pieces [list ${name}_${column}_$row \
+        [expr {$x0 + ($x1 - $x0) * $column / $columns}] [expr {$y0 + ($y1 - $y0) * $row / $rows}] \
+        [expr {$x0 + ($x1 - $x0) * ($column + 1) / $columns}] [expr {$y0 + ($y1 - $y0) * ($row + 1) / $rows}]]
+    }
   }
+  return $pieces
 }
-lappend regions [list strip_west $core_x0 $block_y0 $block_x0 $core_y1]
-lappend regions [list strip_east $block_x1 $block_y0 $core_x1 $core_y1]
-lappend regions [list spine $spine_x0 $spine_y0 $spine_x1 $spine_y1]
+
+set regions [cut_box band $floorplan_band 8 4]
+lappend regions {*}[cut_box strip_west [list $core_x0 $block_y0 $block_x0 $core_y1] 1 3]
+lappend regions {*}[cut_box strip_east [list $block_x1 $block_y0 $core_x1 $core_y1] 1 3]
+lappend regions {*}[cut_box spine $floorplan_spine 1 3]
 foreach entry $floorplan_partial_blockages {
   lassign $entry name density box
   if {![string match channel_* $name]} {
     continue
   }
   lassign $box x0 y0 x1 y1
-  lappend regions [list ${name}_west $x0 $y0 $spine_x0 $y1]
-  lappend regions [list ${name}_east $spine_x1 $y0 $x1 $y1]
+  lappend regions {*}[cut_box ${name}_west [list $x0 $y0 $spine_x0 $y1] 3 1]
+  lappend regions {*}[cut_box ${name}_east [list $spine_x1 $y0 $x1 $y1] 3 1]
 }
 
 # Distance from a point to a region, zero inside it

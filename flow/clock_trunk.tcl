@@ -18,6 +18,17 @@ set ::hreg_segment $segment
 set ::hreg_stage_master [[ord::get_db] findMaster sg13g2_buf_16]
 set root_master [[ord::get_db] findMaster sg13g2_buf_16]
 
+# WIRE ESTIMATE
+# The flow's clock estimate was fitted on a tree routed mostly on Metal2 and
+# Metal3 with many vias, and carries about three times the resistance of this
+# trunk on Metal3 to Metal5. On the first run of this tree, global route read
+# the farthest taps 0.22 ns earlier than that estimate and the nearest ones
+# no earlier. The tree is therefore balanced on the upper layers' own values.
+set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+if {[info exists ::env(CORNERS)] && "fast" in $::env(CORNERS)} {
+  set_wire_rc -corner fast -clock -layers {Metal3 Metal4 Metal5}
+}
+
 lassign $floorplan_band band_x0 band_y0 band_x1 band_y1
 lassign $floorplan_macro_block block_x0 block_y0 block_x1 block_y1
 lassign $floorplan_spine spine_x0 spine_y0 spine_x1 spine_y1
@@ -310,20 +321,41 @@ for {set stage 0} {$stage < $trunk_stages} {incr stage} {
 }
 set ::hreg_clock_trunk [list $trunk $port_y $segment]
 
-# The trunk stage nearest a branch's start that still has room under the
-# kit's fanout limit
+# The trunk stage nearest a branch's start. A stage at the kit's fanout limit
+# of 8 gets a twin beside it, driven from the same net where that net has
+# room, and otherwise the nearest stage with room takes the branch.
 proc trunk_stage {x} {
-  set best ""
+  set stages {}
   foreach buffer [lindex $::hreg_clock_trunk 0] {
-    if {[llength [[buffer_output $buffer] getITerms]] >= 8} {
-      continue
+    lappend stages [list $buffer [expr {abs([lindex [iterm_point [$buffer findITerm A]] 0] - $x)}]]
+  }
+  set stages [lsort -real -index 1 $stages]
+  foreach entry $stages {
+    set buffer [lindex $entry 0]
+    if {[lindex $entry 1] > [lindex $stages 0 1] + 1.0} {
+      break
     }
-    set distance [expr {abs([lindex [iterm_point [$buffer findITerm A]] 0] - $x)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $buffer $distance]
+    if {[llength [[buffer_output $buffer] getITerms]] < 8} {
+      return $buffer
     }
   }
-  return [lindex $best 0]
+  set stage [lindex $stages 0 0]
+  set input [[$stage findITerm A] getNet]
+  if {[llength [$input getITerms]] < 8} {
+    set twin [new_clock_buffer [$stage getMaster] "[$stage getName]_twin[llength $stages]"]
+    [$twin findITerm A] connect $input
+    lassign [$stage getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    lset ::hreg_clock_trunk 0 [linsert [lindex $::hreg_clock_trunk 0] 0 $twin]
+    return $twin
+  }
+  foreach entry $stages {
+    if {[llength [[buffer_output [lindex $entry 0]] getITerms]] < 8} {
+      return [lindex $entry 0]
+    }
+  }
+  utl::error FLW 1016 "No trunk stage has room for another branch."
 }
 
 proc attach_branch {name load point} {
@@ -334,6 +366,38 @@ proc attach_branch {name load point} {
   return [build_chain $name [buffer_output $stage] $load $points "" 1]
 }
 
+# SRAM COLUMNS
+# Each column's clock pins are fed from a column buffer on the spine's edge, at
+# the pins' mean height, by branches of equal stage count along the spine and
+# the channels. The column buffer takes a branch of its own from the trunk,
+# ahead of the regions, so that it starts from the stage at the spine.
+set columns [dict create]
+foreach entry $::hreg_sram_clock_pins {
+  set iterm [lindex $entry 0]
+  set side [expr {[lindex [iterm_point $iterm] 0] < $spine_x ? "west" : "east"}]
+  dict lappend columns $side $iterm
+}
+set ::hreg_sram_columns {}
+dict for {side pins} $columns {
+  set column_y [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [iterm_point $iterm] 1 }]] / [llength $pins]}]
+  set column_x [expr {$side eq "west" ? $spine_x0 + 4.0 : $spine_x1 - 4.0}]
+  set column_point [list $column_x $column_y]
+  set column [new_clock_buffer $root_master hreg_sram_clock_$side]
+  place_buffer $column $column_x $column_y
+  set stages 0
+  foreach iterm $pins {
+    set stages [expr {max($stages, [chain_stages [clock_path $column_point [iterm_point $iterm]]])}]
+  }
+  foreach iterm $pins {
+    # The instance name carries escaped brackets, whose backslashes a SPEF reader rejects.
+    set name "hreg_sram_clock_[regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]"
+    build_chain $name [buffer_output $column] $iterm [clock_path $column_point [iterm_point $iterm]] $stages
+  }
+  set branch_stages [attach_branch hreg_sram_branch_$side [$column findITerm A] $column_point]
+  lappend ::hreg_sram_columns [list $column $side]
+  utl::info FLW 1011 [format "SRAM column %s: %d clock pins on branches of %d stages from (%.0f, %.0f) um, %d stages from the trunk." \
+    $side [llength $pins] $stages $column_x $column_y $branch_stages]
+}
 # BRANCHES
 # Each region takes one branch from the trunk to the centre of its taps, where
 # the branch drives fan buffers of at most eight loads each, which spread to
@@ -373,37 +437,6 @@ dict for {region taps} $regions {
 utl::info FLW 1010 [format "Clock trunk: %d stages east to x = %.0f um on y = %.0f um, %d buffers on %d region branches, %d taps." \
   $trunk_stages $trunk_end $port_y $branch_buffers [dict size $regions] [llength $::hreg_clock_taps]]
 
-# SRAM COLUMNS
-# Each column's clock pins are fed from a column buffer on the spine's edge, at
-# the pins' mean height, by branches of equal stage count along the spine and
-# the channels. The column buffer takes a branch of its own from the trunk.
-set columns [dict create]
-foreach entry $::hreg_sram_clock_pins {
-  set iterm [lindex $entry 0]
-  set side [expr {[lindex [iterm_point $iterm] 0] < $spine_x ? "west" : "east"}]
-  dict lappend columns $side $iterm
-}
-set ::hreg_sram_columns {}
-dict for {side pins} $columns {
-  set column_y [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [iterm_point $iterm] 1 }]] / [llength $pins]}]
-  set column_x [expr {$side eq "west" ? $spine_x0 + 4.0 : $spine_x1 - 4.0}]
-  set column_point [list $column_x $column_y]
-  set column [new_clock_buffer $root_master hreg_sram_clock_$side]
-  place_buffer $column $column_x $column_y
-  set stages 0
-  foreach iterm $pins {
-    set stages [expr {max($stages, [chain_stages [clock_path $column_point [iterm_point $iterm]]])}]
-  }
-  foreach iterm $pins {
-    # The instance name carries escaped brackets, whose backslashes a SPEF reader rejects.
-    set name "hreg_sram_clock_[regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]"
-    build_chain $name [buffer_output $column] $iterm [clock_path $column_point [iterm_point $iterm]] $stages
-  }
-  set trunk_stages [attach_branch hreg_sram_branch_$side [$column findITerm A] $column_point]
-  lappend ::hreg_sram_columns [list $column $side]
-  utl::info FLW 1011 [format "SRAM column %s: %d clock pins on branches of %d stages from (%.0f, %.0f) um, %d stages from the trunk." \
-    $side [llength $pins] $stages $column_x $column_y $trunk_stages]
-}
 refresh
 
 # BALANCE
