@@ -126,6 +126,46 @@ figures:
 	python3 scripts/figures.py --odb $(RESULTS)/6_final.odb --floorplan $(OBJECTS)/floorplan.json \
 	  --out $(REPORTS) --threads $(NUM_CORES)
 
+# CLOCK BREAKDOWN
+# CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST name the extracted parasitics of each
+# corner. Without them the arrivals are timed on the placement estimate.
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_PLAN ?= $(OBJECTS)/floorplan.json
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+CLOCK_OUT ?= build/clock/$(VARIANT)
+CLOCK_PICTURE ?= $(CLOCK_OUT)/clock_tree.png
+CLOCK_TITLE ?= $(CLOCK_ODB)
+CLOCK_SESSION = openroad -exit -no_splash -threads $(NUM_CORES)
+
+.PHONY: clock-breakdown clock-wires clock-picture
+
+$(CLOCK_OUT)/wires.json: $(CLOCK_ODB)
+	mkdir -p $(CLOCK_OUT)
+	WIRES_ODB=$(CLOCK_ODB) WIRES_JSON=$@ WIRES_ESTIMATE_SPEF=$(CLOCK_OUT)/estimate.spef \
+	  $(CLOCK_SESSION) -log $(CLOCK_OUT)/wires.log scripts/clock_wires.tcl
+
+clock-breakdown: $(CLOCK_OUT)/wires.json
+	ARRIVALS_CORNER=slow ARRIVALS_ODB=$(CLOCK_ODB) ARRIVALS_SPEF=$(CLOCK_SPEF_SLOW) \
+	  ARRIVALS_CSV=$(CLOCK_OUT)/arrivals_slow.csv ARRIVALS_TREE=$(CLOCK_OUT)/tree_slow.csv \
+	  $(CLOCK_SESSION) -log $(CLOCK_OUT)/arrivals_slow.log scripts/clock_arrivals.tcl
+	ARRIVALS_CORNER=fast ARRIVALS_ODB=$(CLOCK_ODB) ARRIVALS_SPEF=$(CLOCK_SPEF_FAST) \
+	  ARRIVALS_CSV=$(CLOCK_OUT)/arrivals_fast.csv ARRIVALS_TREE=$(CLOCK_OUT)/tree_fast.csv \
+	  $(CLOCK_SESSION) -log $(CLOCK_OUT)/arrivals_fast.log scripts/clock_arrivals.tcl
+	python3 scripts/clock_breakdown.py $(CLOCK_OUT)/arrivals_slow.csv --fast $(CLOCK_OUT)/arrivals_fast.csv \
+	  --tree $(CLOCK_OUT)/tree_slow.csv --fast-tree $(CLOCK_OUT)/tree_fast.csv \
+	  --floorplan $(CLOCK_PLAN) --wires $(CLOCK_OUT)/wires.json > $(CLOCK_OUT)/clock_breakdown.txt
+	cat $(CLOCK_OUT)/clock_breakdown.txt
+
+# A routed database only
+clock-wires: $(CLOCK_OUT)/wires.json
+	python3 scripts/clock_wires.py --wires $(CLOCK_OUT)/wires.json --estimate $(CLOCK_OUT)/estimate.spef \
+	  $(if $(CLOCK_SPEF_SLOW),--extracted $(CLOCK_SPEF_SLOW)) > $(CLOCK_OUT)/clock_wires.txt
+	cat $(CLOCK_OUT)/clock_wires.txt
+
+clock-picture: $(CLOCK_OUT)/wires.json
+	python3 scripts/clock_picture.py --wires $(CLOCK_OUT)/wires.json --out $(CLOCK_PICTURE) --title "$(CLOCK_TITLE)"
+
 # Each of the project's checks must reject a broken copy of its input.
 # KIT UPDATE
 # The updated kit for the ECO, written from the installed one under build/kit.
