@@ -666,10 +666,14 @@ The tree is built from the floorplan in three parts:
 - The sinks are split by region, each about 300 um on a side: the band in
   eight columns and four rows, each side strip and the spine in three, and
   each half of a channel in three.
-  Each region has one tap for its ungated flip-flops, below which the tree
-  builder builds a subtree, and one tap for every group of up to eight clock
-  gates within 400 um, which drives the gates directly. The builder also
-  builds the gated clocks and ``reg_clk``.
+  Each region has one tap for its ungated flip-flops and one tap for every
+  group of up to eight clock gates within 400 um, which drives the gates
+  directly. Below a flip-flop tap, and below the root buffer beside each
+  clock gate, the flip-flops are grouped into leaves (``sg13g2_buf_8``) of
+  up to eight within 100 um, and the leaves into groups of up to eight,
+  level by level (``sg13g2_buf_16``), so that every flip-flop of a tap or
+  gate sits at the same depth. The stock tree builder builds ``reg_clk``
+  alone.
 - Each region takes one branch from the nearest trunk stage to the centre of
   its taps, where fan buffers of up to eight loads spread to the taps. The
   SRAM clock pins of each macro column are fed from a column buffer on the
@@ -691,9 +695,7 @@ of double spacing, and every clock net that drives buffers is routed on
 Metal3 to Metal5, so that the routed tree keeps the delays that it was
 balanced with.
 
-The tree builder's leaves are ``sg13g2_buf_4``, each driving up to eight
-clock pins within 100 um, and ``sg13g2_buf_8`` drives the levels above. The
-tree keeps to the kit's fanout limit of 8, and skew among the flip-flops at
+The tree keeps to the kit's fanout limit of 8, and skew among the flip-flops at
 the slow corner is planned at 150 ps or less. Clock gates
 (``sg13g2_slgcp_1`` behind ``hreg_clock_gate``) gate the window store's stages,
 the SAD accumulators, the tracker's state and the register file.

@@ -104,71 +104,6 @@ foreach iterm [$clock_net getITerms] {
   dict lappend groups "$best $kind" [list $iterm $x $y]
 }
 
-# TAPS
-# A tap sits at its sinks' centre of gravity and drives them all. Its input stays
-# on the port net until the trunk is built. The clock gates of a region are split
-# into groups of at most eight within 400 um, each with a tap of its own that
-# drives them directly, so that a gated flip-flop is not more than one gate and
-# its own subtree below the trunk.
-proc split_group {sinks} {
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= 8 && $width <= 400 && $height <= 400} {
-    return [list $sinks]
-  }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 $half-1]] [split_group [lrange $sorted $half end]]]
-}
-
-set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
-set ::hreg_clock_taps {}
-set tap_nets {}
-dict for {key sinks} $groups {
-  lassign $key region kind
-  set groups_here [expr {$kind eq "gate" ? [split_group $sinks] : [list $sinks]}]
-  set index 0
-  foreach group $groups_here {
-    set name [expr {$kind eq "gate" ? "hreg_clock_tap_${region}_gate_$index" : "hreg_clock_tap_${region}_flop"}]
-    set tap [odb::dbInst_create $block $tap_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $group {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    [$tap findITerm A] connect $clock_net
-    [$tap findITerm X] connect $net
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    $tap setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
-    $tap setPlacementStatus PLACED
-    lappend ::hreg_clock_taps [list $tap $kind $region]
-    if {$kind eq "flop"} {
-      lappend tap_nets [$net getName]
-    }
-    utl::info FLW 1001 [format "Clock tap %s: %d sinks around (%.0f, %.0f) um." $name [llength $group] $x $y]
-    incr index
-  }
-}
-
-# GATED CLOCKS
-# Each clock gate drives a root buffer beside it, and the root one leaf buffer
-# for every group of up to eight flip-flops within 100 um, through a middle
-# level where a gate has more than eight groups. A gated flip-flop then sits
-# two or three buffers below its gate, where the tree builder put three or
-# four.
-set root_master [[ord::get_db] findMaster sg13g2_buf_16]
-set middle_master [[ord::get_db] findMaster sg13g2_buf_8]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-
 # A buffer at the centre of a group of loads, driving them on a net of its own
 proc drive_group {master name group} {
   set block [ord::get_db_block]
@@ -207,7 +142,64 @@ proc split_loads {loads count span} {
     [split_loads [lrange $sorted $half end] $count $span]]
 }
 
-set gated_leaves 0
+# CLOCK LEVELS
+# Sinks are grouped into leaves of up to eight within 100 um, and the leaves
+# into groups of up to eight, level by level, until eight or fewer nodes are
+# left for the caller's driver. Every sink of a driver thus sits at the same
+# depth, where the tree builder left some flip-flops a level above their
+# neighbours and 0.2 ns early.
+set ::hreg_leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::hreg_middle_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc build_levels {prefix loads} {
+  set nodes {}
+  set index 0
+  foreach group [split_loads $loads 8 100] {
+    lappend nodes [drive_group $::hreg_leaf_master ${prefix}_leaf_$index $group]
+    incr index
+  }
+  set level 0
+  while {[llength $nodes] > 8} {
+    set upper {}
+    set index 0
+    foreach group [split_loads $nodes 8 1e9] {
+      lappend upper [drive_group $::hreg_middle_master ${prefix}_level${level}_$index $group]
+      incr index
+    }
+    set nodes $upper
+    incr level
+  }
+  return $nodes
+}
+
+# TAPS
+# A tap sits at the centre of gravity of what it drives. Its input stays on the
+# port net until the trunk is built. A region's flip-flops hang below their tap
+# in levels. The clock gates of a region are split into groups of at most eight
+# within 400 um, each with a tap of its own that drives them directly.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::hreg_clock_taps {}
+dict for {key sinks} $groups {
+  lassign $key region kind
+  if {$kind eq "flop"} {
+    set top [build_levels hreg_tree_$region $sinks]
+    set groups_here [list $top]
+  } else {
+    set groups_here [split_loads $sinks 8 400]
+  }
+  set index 0
+  foreach group $groups_here {
+    set name [expr {$kind eq "gate" ? "hreg_clock_tap_${region}_gate_$index" : "hreg_clock_tap_${region}_flop"}]
+    lassign [drive_group $tap_master $name $group] input x y
+    $input connect $clock_net
+    lappend ::hreg_clock_taps [list [$input getInst] $kind $region]
+    utl::info FLW 1001 [format "Clock tap %s: %d sinks around (%.0f, %.0f) um." $name [llength $sinks] $x $y]
+    incr index
+  }
+}
+
+# GATED CLOCKS
+# Each clock gate drives a root buffer beside it, and the root the levels of
+# its flip-flops.
 foreach gate [$block getInsts] {
   if {![string match *lgcp* [[$gate getMaster] getName]]} {
     continue
@@ -224,33 +216,21 @@ foreach gate [$block getInsts] {
     continue
   }
   set prefix "hreg_gated_[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]"
-  set leaves {}
-  set index 0
-  foreach group [split_loads $loads 8 100] {
-    lappend leaves [drive_group $leaf_master ${prefix}_leaf_$index $group]
-    incr index
-  }
-  incr gated_leaves [llength $leaves]
-  if {[llength $leaves] > 8} {
-    set middles {}
-    set index 0
-    foreach group [split_loads $leaves 8 1e9] {
-      lappend middles [drive_group $middle_master ${prefix}_middle_$index $group]
-      incr index
-    }
-    set leaves $middles
-  }
-  set root [drive_group $root_master ${prefix}_root $leaves]
+  set root [drive_group $::hreg_middle_master ${prefix}_root [build_levels $prefix $loads]]
   [lindex $root 0] connect $gated
   lassign [$gate getLocation] x y
   [[lindex $root 0] getInst] setLocation $x $y
 }
-utl::info FLW 1006 "$gated_leaves leaf buffers below the clock gates."
 
 # TREE NETS
-# With a net list the builder buffers only the nets named: the flip-flop taps
-# and reg_clk. The clock gates' taps and the gated clocks are built above.
-set tree_nets $tap_nets
-lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+# With a net list the builder buffers only the nets named, here reg_clk alone.
+# Every clk net below the taps is built above.
+set tree_nets [list [[[$block findBTerm reg_clk] getNet] getName]]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets [list [join $tree_nets { }]]"
-utl::info FLW 1002 "[llength $::hreg_clock_taps] clock taps; the tree builder takes [llength $tree_nets] nets."
+set tree_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hreg_(tree|gated)_} [$inst getName]]} {
+    incr tree_buffers
+  }
+}
+utl::info FLW 1002 "[llength $::hreg_clock_taps] clock taps and $tree_buffers buffers below them; the tree builder takes reg_clk."

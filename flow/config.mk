@@ -56,11 +56,10 @@ export PRE_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/release_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
-# The builder works below the region taps that flow/clock_taps.tcl makes, and
-# flow/clock_trunk.tcl builds the trunk above them after the tree. The kit's
-# fanout limit of 8 binds the tree, leaves included. A leaf drives eight clock
-# pins within 100 um (about 60 fF), which sg13g2_buf_4 does with 0.13 ns of
-# slew at the slow corner, and sg13g2_buf_8 drives the levels above.
+# flow/clock_taps.tcl builds every clk net below the region taps in levels of
+# its own, and flow/clock_trunk.tcl builds the trunk above them after the tree
+# step, which builds reg_clk alone. The kit's fanout limit of 8 binds the
+# reg_clk tree, leaves included.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 300 \

@@ -66,3 +66,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-24-clean-release-make-signoff,kit ECO after first round (extracted),-0.164,,0.000,,,
 2026-12-24-clean-release-make-signoff,kit ECO final (extracted),0.000,0.000,0.000,,,
 2026-12-24-clean-release-make-signoff,sign-off huallaga_reg_eco (release),0.029,,0.049,,0,1754875
+2026-12-25-clock-tree-structure,global route (release 1.0's tree; clean build of 219df69),-0.133,-0.133,0.024,0,,1732780
+2026-12-25-clock-tree-structure,global route (run 1; regions of four by two),-0.147,-0.4,0.053,0,,1701728
+2026-12-25-clock-tree-structure,global route (run 2; regions of about 300 um),-0.082,-0.082,0.048,0,,1727520
+2026-12-25-clock-tree-structure,global route (run 4; levels below every tap and gate),-0.224,-0.224,0.050,0,,1713560
