@@ -2,6 +2,7 @@ set database build/flow/results/ihp-sg13g2/huallaga_reg/main/6_final.odb
 if {[info exists ::env(PIN_ODB)]} {
   set database $::env(PIN_ODB)
 }
+source [file join [file dirname [info script]] pin_edge.tcl]
 read_db $database
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -15,12 +16,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set distances [list \
-    west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
-    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-  set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  lassign [pin_edge $box $die] edge x y
   set along [expr {$edge in {west east} ? $y : $x}]
   lappend pins [list $edge [[$box getTechLayer] getName] $along [$bterm getName]]
 }

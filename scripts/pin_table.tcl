@@ -4,6 +4,7 @@ if {![info exists ::env(PIN_ODB)] || ![info exists ::env(PIN_RUN)] || $::env(PIN
 if {[info exists ::env(PIN_TABLE)]} {
   file delete $::env(PIN_TABLE)
 }
+source [file join [file dirname [info script]] pin_edge.tcl]
 read_db $::env(PIN_ODB)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -62,12 +63,7 @@ foreach group $groups {
       continue
     }
     set box [lindex [$bpin getBoxes] 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distances [list \
-      west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
-      south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    lassign [pin_edge $box $die] edge x y
     lappend edges $edge
     lappend layers [[$box getTechLayer] getName]
     lappend positions [expr {$edge in {west east} ? $y - [$die yMin] : $x - [$die xMin]}]
