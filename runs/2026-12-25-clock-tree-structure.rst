@@ -206,6 +206,14 @@ stock builder now builds ``reg_clk`` alone. This is the head's flow.
      - 0
      - 0
 
+.. figure:: 2026-12-25-clock-tree-run4.png
+   :width: 640
+   :alt: Trunk along the pin's row, branches into the regions, SRAM branches up the spine
+
+   Run 4 after global route (``make clock-picture``, lines from driver to
+   load since nothing is routed in detail). Release 1.0's tree is drawn the
+   same way in ``2026-12-25-clock-tree-1.0.png``.
+
 Run 4's worst setup path after global route ends at ``u_ref_fill.ref_ready``
 (-0.214 ns in the repair's last line), and after the tree at the enable of a
 window-store clock gate (-0.213 ns). Both are later than run 2's, and the
