@@ -216,9 +216,15 @@ stock builder now builds ``reg_clk`` alone. This is the head's flow.
 
 Run 4's worst setup path after global route ends at ``u_ref_fill.ref_ready``
 (-0.214 ns in the repair's last line), and after the tree at the enable of a
-window-store clock gate (-0.213 ns). Both are later than run 2's, and the
-cause was not traced in this run. The routed ECO stage of the flow repairs
-setup on the extracted database, so neither is a sign-off figure yet.
+window-store clock gate (-0.213 ns). Both are worse than run 2's. Timed on
+run 4's ``5_1_grt.odb`` with the global-route estimate, the first path runs
+from ``u_ref_fill.fill_last`` (clock at 2.846 ns) through a chain of six
+``rebuffer`` cells that the repair added, and is captured at 2.569 ns, 0.28 ns
+earlier than its launch, by a flip-flop on another leaf. The routed ECO
+stage of the flow repairs setup on the extracted database, so neither is a
+sign-off figure yet. The reset's recovery path from ``u_core_reset.stage2``
+now runs through a tree of twelve buffers built to the slew limit and meets
+recovery with 1.455 ns to spare.
 
 The design slew limit costs the placement's repair 2,708 slew fixes and
 11,377 buffers (733 and 7,900 without it), and 30 minutes at five threads
