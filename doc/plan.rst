@@ -695,6 +695,16 @@ of double spacing, and every clock net that drives buffers is routed on
 Metal3 to Metal5, so that the routed tree keeps the delays that it was
 balanced with.
 
+A run changes in whole stages of about 125 to 145 ps, so below 0.75 ns its
+span leaves gaps of up to 0.1 ns, and the leaves of one group differ by their
+wire. A trim then sizes the cells that serve one group alone: the root of
+each group (the buffer below a clock gate, or a flip-flop tap) among
+``sg13g2_buf_2`` to ``sg13g2_buf_16``, then every leaf among ``sg13g2_buf_4``
+to ``sg13g2_buf_16``. Each takes the size that brings its flip-flops' mean
+arrival closest to a common target, the midpoint of what the groups can
+reach, and no size may raise a flip-flop's clock pin slew above 0.24 ns at
+the slow corner.
+
 The tree keeps to the kit's fanout limit of 8, and skew among the flip-flops at
 the slow corner is planned at 150 ps or less. Clock gates
 (``sg13g2_slgcp_1`` behind ``hreg_clock_gate``) gate the window store's stages,

@@ -137,17 +137,27 @@ proc iterm_point {iterm} {
 # DELAY CHAINS
 # A run of small buffers in front of a pin, beside its cell, for a delay in ns.
 # sg13g2_buf_2 gives about 125 ps at the slow corner and sg13g2_buf_4 about
-# 20 ps more, so a run trims to 20 ps once it has a few stages. The run keeps
-# the nominal delay of what was built. Calling it again replaces the run, so
-# the balance loop can lengthen or shorten it.
+# 20 ps more, so a run of n stages spans 0.125 n to 0.145 n ns in steps of
+# 20 ps, and the count is the one that comes closest to the delay. Below
+# 0.75 ns the spans leave gaps of up to 0.105 ns, which the trim below closes
+# (flow/clock_trim.tcl). The run keeps the nominal delay of what was built.
+# Calling it again replaces the run, so the balance loop can lengthen or
+# shorten it.
 set ::hreg_delay_chains [dict create]
 proc delay_masters {delay} {
-  set count [expr {int($delay / 0.125)}]
-  if {$count == 0} {
-    return [expr {$delay > 0.0625 ? "sg13g2_buf_2" : ""}]
+  set best_count 0
+  set best_slow 0
+  set best_error $delay
+  for {set count 1} {$count <= int(ceil($delay / 0.125)) + 1} {incr count} {
+    set slow [expr {max(0, min($count, int(round(($delay - 0.125 * $count) / 0.02))))}]
+    set error [expr {abs(0.125 * $count + 0.02 * $slow - $delay)}]
+    if {$error < $best_error - 1e-9} {
+      set best_count $count
+      set best_slow $slow
+      set best_error $error
+    }
   }
-  set slow [expr {min($count, int(round(($delay - $count * 0.125) / 0.02)))}]
-  return [concat [lrepeat $slow sg13g2_buf_4] [lrepeat [expr {$count - $slow}] sg13g2_buf_2]]
+  return [concat [lrepeat $best_slow sg13g2_buf_4] [lrepeat [expr {$best_count - $best_slow}] sg13g2_buf_2]]
 }
 
 proc set_delay_chain {key load delay} {
@@ -498,6 +508,13 @@ foreach point $points {
   lassign $point key load arrival
   utl::info FLW 1013 [format "Balance point %s: %.3f ns, delay run %.3f ns." $key $arrival [chain_delay $key]]
 }
+
+# TRIM
+# Each group's root and each leaf is sized to close what the runs' steps
+# leave (flow/clock_trim.tcl).
+source [file join [file dirname [info script]] clock_trim.tcl]
+clock_trim
+refresh
 
 # ROUTING RULE
 # Trunk, branch and SRAM column nets get double spacing, and the router keeps
