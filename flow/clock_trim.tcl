@@ -25,33 +25,6 @@ proc trim_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# The register clock pins below a net, through clock buffers and clock gates
-proc trim_sinks {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
-        lappend pending [[[$iterm getInst] findITerm X] getNet]
-      } elseif {[string match *lgcp* $master]} {
-        lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
-      } elseif {![string match RM_IHPSG13_* $master]} {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
 # Mean arrival and worst slew of a group's clock pins
 proc trim_measure {pins} {
   set sum 0.0
@@ -201,9 +174,11 @@ proc clock_trim {} {
     } else {
       continue
     }
-    # Only clk flip-flops count: the gates of the register clock have roots too.
+    # clock_sinks is flow/clock_trunk.tcl's walk, which sources this file.
+    # Only clk flip-flops count: the gates of the register clock have roots
+    # too, and the walk also returns SRAM clock pins.
     set pins {}
-    foreach iterm [trim_sinks [[$inst findITerm X] getNet]] {
+    foreach iterm [clock_sinks [[$inst findITerm X] getNet] 1] {
       set pin [trim_pin $iterm]
       if {[dict exists $clk_pins [get_full_name $pin]]} {
         lappend pins $pin
