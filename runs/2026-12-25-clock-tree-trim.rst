@@ -122,7 +122,10 @@ The trim
 A first version aimed every group at the latest of the groups' earliest
 means (2.843 ns). On run 4's ``4_cts.odb`` that made the spread worse
 (0.216 to 0.207 ns, p1 to p99 0.112 ns), since early groups could not be
-slowed that far, and it was replaced by the midpoint.
+slowed that far, and it was replaced by the midpoint. The trim as committed, run alone on run
+4's ``4_cts.odb`` (run 4's runs, without the new stage count), took that
+tree's spread from 0.216 to 0.133 ns and p1 to p99 from 0.120 to 0.079 ns
+after legalization, on the placement estimate.
 
 Run 5
 -----
@@ -282,6 +285,9 @@ Not checked
 
 - Release 1.1 was not run. Neither run here was built from a clean checkout;
   both reuse one placement of the head's flow.
+- In every run and trial here the trim's second pass of a kind gave the same
+  spread and errors as its first, so the second pass is not shown to change
+  any size; it costs about a minute a kind.
 - The trim's slew guard applies at the flip-flops' clock pins only. The
   slew at a trimmed root's own output is not bounded, and the case above
   shows its cost.
