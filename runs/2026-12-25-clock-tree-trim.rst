@@ -241,9 +241,15 @@ N/A as on the main level always. Every other check but DRC passed: design,
 bench, size, structure, antenna, coverage, placement, crossings, equiv,
 grid, parasitics, electrical (19 of 19), corners, slack (39 of 39), clocks
 (16 of 16), constrained, exceptions, sdc, power, routing, gatesim, mutants,
-rtl, IR and LVS (12 of 12). DRC had not ended when this record was
-written (two of its decks still running after 80 minutes), so this run has
-no verdict and no DRC result here.
+rtl, IR, LVS (12 of 12) and DRC (862 rules, no marker, 6,933 s). The run
+ends in ``SIGNOFF FAIL huallaga_reg (not signed off): 28 passed; failed:
+record``: its figures are compared with ``runs/signoff.csv``, which holds
+release 1.0's, and two differ by more than the record allows, the power
+(137.99 mW against 152.38 mW) and the excepted endpoints (2,724 against
+2,740). A release run with ``--record`` writes the new figures. The
+command's figures: setup +0.0196 ns, hold +0.0493 ns, clock skew 0.1477 ns,
+clock latency 2.586 ns, clock pin slew 81.3 ps at the typical corner, port
+skew 0.083 ns. The console output is in ``2026-12-25-run5-signoff.txt``.
 
 ``make clock-breakdown`` with that run's slow and fast SPEF: flip-flop
 spread 0.145 ns at the slow corner and 0.134 ns at the fast corner (the
@@ -251,7 +257,8 @@ midpoint of early and late arrival), SRAM advance 0.765 and 0.324 ns. The
 tree has 2,888 ``sg13g2_buf_8``, 1,007 ``sg13g2_buf_16``, 839
 ``sg13g2_buf_4`` and 583 ``sg13g2_buf_2``. ``make figures``, which times the
 late arrival on the flow's own extraction, reads 151 ps (above), so the
-target is met on one measure and missed by 1 ps on the other.
+target is met on the command's figure and the breakdown and missed by 1 ps
+on the flow's own measure.
 
 .. figure:: 2026-12-25-clock-tree-run5.png
    :width: 640
