@@ -5,7 +5,7 @@ Placement's repair to the design slew limit (ORFS step ``3_4_place_resized``,
 ``repair_design``) took 1,952 s in the release run of 8fce3a6 at fourteen
 threads and 1,903 s in a trial at two: it runs on one thread. CI, which runs
 the flow to placement, spent most of its 6,022 s (395b9da) there and in global
-placement. This record gives the cause and two trials of a change. Neither
+placement. This record gives the cause and three trials of a change. Neither
 change is in the flow of 8fce3a6.
 
 Cause
@@ -105,10 +105,32 @@ Global placement keeps its cost: its timing-driven mode runs the same repair
 twice as a virtual trial, so in the release run it took 39 minutes at
 fourteen threads (192 % CPU).
 
+Trial 3: scan enable pins joined after global placement
+-------------------------------------------------------
+
+Trial 2, and the scan flip-flops' enable pins left open by the scan swap at
+the floorplan (``flow/scan_replace.tcl``) and joined to the scan-enable net
+in the scan stitch after global placement (``flow/scan_stitch.tcl``), as the
+scan data pins already are. Clone of 8fce3a6, four threads, from synthesis:
+
+- Global placement took 495 s (8:15) against 2,369 s, the placement repair
+  step 480 s.
+- HPWL after detailed placement 4,479,576 um (+0.9 %); design area
+  2,446,640 um2.
+- After placement's setup repair: worst slack -0.210 ns, total -1.586 ns,
+  against -0.004 ns. The failing endpoints are port paths:
+  ``u_ref_fill.ref_ready`` (-0.21 ns) and eleven of ``u_cam_in.row_count``
+  (-0.06 to -0.15 ns).
+
+Without the scan-enable net, global placement ends in another placement,
+and on it the input port paths come out worse. The trial shows where global
+placement's time goes, but its placement is not as good; it is not taken.
+
 Open
 ----
 
 - Trial 2 goes into the flow after release 1.1's run, whose placement it
   would change; a routed run of the new placement is then needed.
 - Global placement's two virtual repairs: no change that keeps the
-  placement has been found.
+  placement has been found (trial 3 removes their cost but moves the
+  placement and loses 0.2 ns on port paths).
