@@ -20,6 +20,7 @@
 # its neighbours' new sizes. A size that would raise the slow-corner slew at
 # one of the group's clock pins above the trim's limit is not taken.
 set ::hreg_trim_slew 0.24
+source [file join [file dirname [info script]] clock_walk.tcl]
 
 proc trim_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -174,7 +175,6 @@ proc clock_trim {} {
     } else {
       continue
     }
-    # clock_sinks is flow/clock_trunk.tcl's walk, which sources this file.
     # Only clk flip-flops count: the gates of the register clock have roots
     # too, and the walk also returns SRAM clock pins.
     set pins {}
