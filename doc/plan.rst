@@ -703,11 +703,12 @@ each group (the buffer below a clock gate, or a flip-flop tap) among
 to ``sg13g2_buf_16``. Each takes the size that brings its flip-flops' mean
 arrival closest to a common target, the midpoint of what the groups can
 reach, and no size may raise a flip-flop's clock pin slew above 0.24 ns at
-the slow corner. Global route lengthens some clock nets more than others, so
-the trim runs once more on the global-route estimate, inside an incremental
-global route, and the resized cells are legalized (flow/grt_finish.tcl); on
-the placement of runs 1 to 5 this took the spread after global route from
-0.170 to 0.158 ns.
+the slow corner. A second trim on the global-route estimate was tried and is
+not in the flow: it took the spread after global route from 0.170 to
+0.158 ns, but routed and extracted the skew grew from 151 to 215 ps, since
+the groups that it slowed or sped up on the global-route estimate did not
+keep those delays in detailed routing
+(``runs/2026-12-26-global-route-trim.rst``).
 
 The tree keeps to the kit's fanout limit of 8, and skew among the flip-flops at
 the slow corner is planned at 150 ps or less. Clock gates
