@@ -227,7 +227,9 @@ between the trim and legalization raised it was not traced. Without them the
 step ran through in 28 minutes: spread 0.158 ns and p1 to p99 0.095 ns after
 global route (run 5: 0.170 and 0.108 ns), hold +0.042 ns and setup
 -0.710 ns on the flow's estimate (run 5: +0.052 and -0.665 ns). It was not
-routed in detail, so the hook is not in the flow.
+routed in detail then. Routed later, it read 215 ps of ``clk`` skew against
+run 5's 151 ps, and it is not in the flow
+(``runs/2026-12-26-global-route-trim.rst``).
 
 Sign-off run on run 5
 ---------------------
