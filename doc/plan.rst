@@ -562,6 +562,16 @@ constant flip-flop inputs. That run placed 74,268 cells at global placement
 and 82,445 after repair, and its final database held 97,809 instances
 without the fill cells.
 
+Placement's repair to the slew limit builds the signal nets of more than
+300 pins as buffer trees before anything else (``flow/place_trees.tcl``):
+the scan-enable net from its port buffer (14,146 pins), the reset net
+behind its scan-mode multiplexer (1,083) and one multiplexer select (388).
+The repair would reach them last, since it walks the drivers from the
+outputs back, and until then each flip-flop that it sized up made it
+estimate the scan-enable net again; on the placement of 8fce3a6 the repair
+took 1,952 s that way and 269 s with the trees built first, at equal HPWL
+and area (``runs/2026-12-26-placement-repair-time.rst``).
+
 Tie cells are shared among nearby pins only if band density or routing
 needs the room. Band density on the final database of 5765062 was 61.58%
 against the ceiling of 70%, so they are not shared.

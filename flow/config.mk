@@ -53,6 +53,8 @@ export PLACE_DENSITY = 0.58
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(HREG_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/release_blockages.tcl
+# The scan-enable and reset nets are built as trees before placement's repair.
+export PRE_RESIZE_TCL = $(HREG_ROOT)/flow/place_trees.tcl
 export POST_DETAIL_PLACE_TCL = $(HREG_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
