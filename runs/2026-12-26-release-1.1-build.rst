@@ -74,6 +74,19 @@ scan-sim reset-sim figures``):
 - SRAM clock advance 0.762 ns at the slow corner: PASS (0.6 to 1.0 ns);
 - ``reg_clk`` skew 27 ps: PASS; ECO expected cost 3.44 %: PASS.
 
+.. figure:: 2026-12-26-release-1.1-clock-tree.png
+   :width: 640
+   :alt: Routed clock nets of the release 1.1 build
+
+   The build's routed clock nets (``make clock-picture``): 5,768 clock nets,
+   5,338 clock buffers, 424 clock gates.
+
+.. figure:: 2026-12-26-release-1.1-routed.png
+   :width: 640
+   :alt: The release 1.1 build's GDS
+
+   The build's GDS (``make layout-image``).
+
 Why the target was stopped, and the figures recorded
 ----------------------------------------------------
 
