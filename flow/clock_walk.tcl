@@ -1,7 +1,6 @@
 # CLOCK WALK
 # Sourced by flow/clock_trunk.tcl after the tree step and by flow/clock_trim.tcl,
-# which also runs after global route (flow/grt_finish.tcl) without the trunk's
-# procedures.
+# so that the trim also runs in a session without the trunk's procedures.
 
 # The register and SRAM clock pins and the clock gates below a net, through
 # clock buffers and, with through_gates, through clock gates as well
