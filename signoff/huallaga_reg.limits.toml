@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 31000
 
 [limits]
 ir_drop_pct = 3
