@@ -144,15 +144,18 @@ it. Bench runs are named by their ``+case=`` argument.
        the next full run, since the clean run of 5765062 predates the change
        (9e11291).
    * - 16
-     - The planned size of 31,000 cells was an estimate made before the RTL.
-       W = 7 synthesizes 58,922 logic cells flat (9b82e79), and the plan's
-       core of 3.23 mm2 fell short of the 4.10 mm2 that the synthesized
-       netlist needs (5765062).
-     - moderate
-     - The planned size is what W = 7 synthesizes, per unit and flat, and
-       the core is derived from it (plan, Size and Floorplan).
-     - The size check of sign-off (62,000 planned cells in the limits) and
-       the per-unit table (plan, Size).
+     - The requirements give about 31,000 placed cells. W = 7, the smallest
+       accepted width, synthesizes 58,922 logic cells flat (9b82e79), and
+       the final netlist of release 1.0 holds 90,957 instances.
+     - serious
+     - Not met. The window store and the SAD array keep three window rows a
+       segment in flip-flops and compute all 3 x W SADs in one pass, which
+       is 28,338 of the 50,717 cells of the per-unit count (plan, Size).
+       Meeting the figure needs a smaller architecture. The core is sized
+       from what W = 7 synthesizes (plan, Floorplan).
+     - The size check of sign-off, against the requirements' 31,000 cells in
+       the limits. It fails on both levels and stands in
+       ``signoff/pending``.
    * - 17
      - Some flow settings carried the history of a run in their comments (the
        row halo gave the 522 DRC violations of the first full pass as its

@@ -124,12 +124,11 @@ up to ``H - 2`` pixels, one pixel at W = 7: with rounding of the centre it
 keeps the winner at least one column off the window's edge, where the
 parabola can still be fitted. Vertically it may be up to half a row.
 
-W was set after the first synthesis. Before any RTL the plan had estimated
-about 31,000 cells, but the block came to 54,642 cells at W = 9 and 51,309
-at W = 7 (a plain flat Yosys mapping of 4e6cef9 at the typical corner,
-without scan or tie cells). The count grows with W, so W = 7, the smallest
-width that the requirements accept, is set. The estimate is withdrawn, and
-the planned size is what W = 7 synthesizes (see Size).
+W = 7 is set. It is the smallest width that the requirements accept, and
+the cell count grows with W (51,309 cells at W = 7 and 54,642 at W = 9 in a
+plain flat mapping, ``runs/2026-12-22-search-width.rst``). Even at W = 7 the
+block misses the requirements' size of about 31,000 placed cells (see
+Size).
 
 Search window
 -------------
@@ -428,8 +427,17 @@ reads only resident rows, so one bank never sees a read and a write together.
 Size
 ----
 
-The planned size is what the RTL synthesizes at W = 7, and the core is sized
-from it. Nothing is added or removed to meet a cell count.
+The requirements give about 31,000 placed cells. The block misses that
+figure by about three times at W = 7, the smallest width they accept: the
+flow synthesizes 58,922 logic cells (9b82e79), and the final netlist of
+release 1.0 holds 90,957 instances. The size follows from the architecture.
+Every segment keeps its three window rows in flip-flops and computes all
+3 x W SADs in one pass, so the window store and the SAD array alone come to
+28,338 cells and 9,695 flip-flops in the table below. Scan, tie cells and
+repair add the rest of the placed instances. Meeting the figure would take
+a smaller architecture, such as SRAM window rows or a SAD array shared over
+several cycles, which would be a new plan. The core is sized from what W = 7
+synthesizes, and nothing is added or removed to meet a cell count.
 
 Each unit is counted in a hierarchical Yosys mapping of the RTL at 9b82e79.
 It starts from the flow's canonical RTLIL, in which every array is already
@@ -548,9 +556,10 @@ can't be merged across unit boundaries. The flow's own script, which maps
 for delay on the slow library, adds 9,742 cells. The clean run of 5765062, whose SAD array
 had the earlier row select, came to 58,829 logic cells and 14,030 flip-flops.
 
-For the size check of sign-off the limits carry 62,000 planned cells, about
-5% above the flow's figure. The check passes while the synthesized netlist
-holds at most 1.5 times that, buffers and ties left out.
+The limits carry the requirements' 31,000 cells. The size check of sign-off
+allows 1.5 times that, 46,500 cells without buffers and ties, so it fails on
+the flow's 58,922. The miss stands in ``signoff/pending`` for both levels,
+and the block is not signed off while it does.
 
 Placement adds a tie cell for every constant pin and a buffer at every port.
 In the clean run of 5765062 the floorplan step inserted 15,150 tie cells,
