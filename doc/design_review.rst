@@ -33,8 +33,10 @@ it. Bench runs are named by their ``+case=`` argument.
        row by 8 px, outside the search.
      - serious
      - Drift term per axis; the search is centred on position plus drift;
-       the limit applies to the change of drift (``H - 2`` pixels, half a
-       row); low-confidence segments re-centre on their left neighbour.
+       the limit applies to the change of drift (half a row, and with the
+       reset gains 1, 2, 2 and 3 pixels at W = 7, 9, 11 and 13, set by the
+       second row after the change); low-confidence segments re-centre on
+       their left neighbour.
      - ``drift_limits``, ``workload``
    * - 3
      - A new press run started from the old run's state and stripe, or from
@@ -125,9 +127,10 @@ it. Bench runs are named by their ``+case=`` argument.
      - ``resets_transfer``
    * - 14
      - Found while writing the long bench case: a run that starts at
-       ``v0 = 6`` with half a row per row of drift left 53, 29 and 24
-       segments of rows 1 to 3 not resident in the model, since the stripe
-       starts at ``base = 0`` and no row retires before row 1.
+       ``v0 = 6`` with half a row per row of drift left segments not
+       resident in the model (in one scene 53, 29 and 24 in rows 1 to 3,
+       and other counts in other scenes), since the stripe starts at ``base = 0`` and
+       no row retires before row 1.
      - moderate
      - None in the RTL. The plan states the limit (``v0`` up to 4 at the
        steady drift limit), and the initial position is set by software.

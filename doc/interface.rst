@@ -306,6 +306,31 @@ about 140 ns.
 Unmapped addresses read as zero and ignore writes. Counters saturate at
 0xFFFF. Every register resets with ``rst_n``.
 
+A count moves a fixed time after its event. Cycle ``8 s + t`` of a row is
+``t`` cycles after the edge that samples beat 0 of segment ``s`` (design
+plan, Cycle plan). The table gives the first cycle in which the register
+holds the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - New value held from
+   * - ``ROWS_DROPPED``
+     - one cycle after the edge that samples the dropped row's ``cam_sol`` beat
+   * - ``CAM_FRAMING``
+     - one cycle after the edge that samples the faulty beat (the ``cam_sol`` beat for a ``cam_sof``)
+   * - ``REF_FRAMING``
+     - two cycles after the faulty word's transfer edge
+   * - ``NOT_RESIDENT``
+     - cycle ``8 s + 2`` of the row, for segment ``s``
+   * - ``RECENTRED``, ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``
+     - cycle ``8 s + 34`` of the row, for segment ``s``
+   * - ``ROW_COUNT[15:0]``
+     - the edge that samples a processed row's ``cam_sol`` beat
+   * - ``ROW_COUNT[31:16]``
+     - one cycle after the edge at which a reference row's last word transfers
+
 A RUN write starts a run when no run is active and none is pending, or when
 its run number differs from the current one. A write that repeats the
 current number is ignored, so a requester that repeats a run-start write

@@ -119,10 +119,26 @@ least 32 cycles.
 
 The search is centred on the prediction, which carries the drift, so a
 steady drift is followed without lag and the trackable limit applies to the
-change of drift from one row to the next. Horizontally that change may be
-up to ``H - 2`` pixels, one pixel at W = 7: with rounding of the centre it
-keeps the winner at least one column off the window's edge, where the
-parabola can still be fitted. Vertically it may be up to half a row.
+change of drift from one row to the next. With the reset values of
+``GAIN``, ``PROC_NOISE`` and ``MEAS_NOISE_X`` (``g`` and ``gd`` of 0.25, ``Q``
+of 0.125 and ``R`` of 1.0 down to 0.125 pixel squared) the horizontal change
+may be up to 1, 2, 2 and 3 pixels at W = 7, 9, 11 and 13. Vertically it may
+be up to half a row at every W.
+
+The second row after the change sets the horizontal limit. The first row's
+prediction misses by the change. Its update takes a fraction ``K'`` of the
+miss into ``pos`` (steps 2 to 4 of the tracker update, the left neighbour's
+blend included), about 0.65 at these gains in the model, and step 5 adds
+only ``gd K'`` of the change to the drift. The second row's prediction then
+misses by ``1 - K'`` of the change in position and ``1 - gd K'`` in drift,
+together about 1.2 times the change. Single segments, whose measurements
+scatter, miss by up to about 1.4 times the change. From the third row on the
+learnt drift grows and the miss falls. With the centre rounded, the winner
+stays at least one column off the window's edge, where the parabola can
+still be fitted, while the miss is below ``H - 1`` pixels. The limits above
+are the largest whole-pixel changes that keep 1.4 times the change below
+``H - 1``. On textured scenes in the model they hold, and one pixel more
+loses segments to low confidence and re-centring.
 
 W was set after the first synthesis. Before any RTL the plan had estimated
 about 31,000 cells, but the block came to 54,642 cells at W = 9 and 51,309
@@ -279,8 +295,10 @@ shortest row period is 544 cycles. A row, processed or dropped, is exactly
 the 512 beats sampled on consecutive edges from its ``cam_sol`` beat, and no
 row starts inside another. In a processed row a beat with ``cam_valid`` low
 is taken as zero pixels and counted in ``CAM_FRAMING``, as is a ``cam_sol`` on
-a later beat of the row. A ``cam_sof`` on a later row of a run is ignored.
-Beats outside rows are ignored.
+a later beat of the row. In a processed row other than the run's first, a
+``cam_sof`` on the ``cam_sol`` beat is counted in ``CAM_FRAMING`` and the row
+is still processed. A ``cam_sof`` on any other beat or on a dropped row is
+ignored. Beats outside rows are ignored.
 
 Reference fill. After a run start the fill discards words until a word with
 ``ref_sof`` arrives, and that word is word 0 of row 0. Every 256 words then
@@ -301,9 +319,10 @@ rows are missing are flagged not resident.
 The stripe starts at ``base = 0``, and the fill can deliver row 8 only
 after the first retirement. In the model, at the steady limit of half a row
 per row, the first rows find all their rows for ``v0`` up to 4. A run that
-starts at ``v0 = 6`` has 53, 29 and 24 segments of rows 1 to 3 flagged not
-resident until the stripe catches up, so software should start a run with
-``v0`` of 4 or less.
+starts at ``v0 = 6`` has segments flagged not resident until the stripe
+catches up, so software should start a run with ``v0`` of 4 or less. Their
+number depends on the scene. The counts of one textured scene of the model,
+53, 29 and 24 segments in rows 1 to 3, are an example only.
 
 Dewarp
 ------
@@ -371,9 +390,10 @@ A single-bit error is corrected and counted in ``ECC_CORRECTED``. A double
 error is counted in ``ECC_UNCORRECTABLE``, and the word is replaced by the
 decoded row-above word of the left neighbour (segment 1 for segment 0) with
 both variances set to the initial variance, even when that word was itself
-uncorrectable. The segment word flags both cases. Words are counted when
-they are used, which for segments 0 and 1 is at the next row's first beat,
-so the first row of a run, which takes the initial state, counts nothing.
+uncorrectable. The segment word flags both cases. Words are counted at their segment's update in the
+row that uses them (the interface specification, Register port, gives the
+cycle), so the first row of a run, which takes the initial state, counts
+nothing.
 
 Error injection. ``INJECT_CTRL`` arms an injection for one segment; the next
 write of that segment's word XORs ``INJECT_HI:INJECT_LO`` into the code word

@@ -14,7 +14,7 @@ RETIRE_CYCLE = 538
 RESIDENCY_DELAY = 2
 STRIPE_ROWS = 8
 STORE_WRITE_CYCLE = 35
-RECENTRE_CYCLE = 33
+UPDATE_COUNT_CYCLE = 33
 NEXT_ROW_READ_CYCLES = (516, 524)
 
 # STATE FIELD WIDTHS
@@ -613,10 +613,9 @@ class Block:
         above = []
         for segment in range(SEGMENTS):
             state, flips = decoded[segment]
-            # Segments 0 and 1 were read in the previous row's tail and are counted when used.
-            read_edge = start if segment < 2 else start + SEGMENT_BEATS * segment - 12
+            update_edge = start + SEGMENT_BEATS * segment + UPDATE_COUNT_CYCLE
             if flips == 1:
-                self.count(REG_ECC_CORRECTED, read_edge)
+                self.count(REG_ECC_CORRECTED, update_edge)
                 above.append((state, True, False))
             elif flips >= 2:
                 neighbour = 1 if segment == 0 else segment - 1
@@ -625,7 +624,7 @@ class Block:
                     raise ValueError("adjacent uncorrectable words are not modelled")
                 variance_x = self.init_state.var_x
                 variance_y = self.init_state.var_y
-                self.count(REG_ECC_UNCORRECTABLE, read_edge)
+                self.count(REG_ECC_UNCORRECTABLE, update_edge)
                 above.append((source.copy(var_x=variance_x, var_y=variance_y), False, True))
             else:
                 above.append((state, False, False))
@@ -738,7 +737,7 @@ class Block:
                 drift_x, drift_y = neighbour.drift_x, neighbour.drift_y
             state = SegmentState(pos_x, drift_x, self.init_state.var_x, pos_y, drift_y,
                                  self.init_state.var_y, 0, 0)
-            self.count(REG_RECENTRED, work["start"] + SEGMENT_BEATS * segment + RECENTRE_CYCLE)
+            self.count(REG_RECENTRED, work["start"] + SEGMENT_BEATS * segment + UPDATE_COUNT_CYCLE)
         states.append(state)
         work["windows"].append((window, first_word, v))
         work["record"].segments.append(SegmentRecord(
