@@ -185,6 +185,12 @@ input buffer, and ``next_row`` is the row of the next word to be written.
 ``ref_ready`` is low while ``rst_n`` is low, after a core reset until a run
 starts, and while no run is active.
 
+A run start takes effect at one ``clk`` edge, at which RUN[8] and RUN[11]
+are set, RUN[9] clears and ``ROW_COUNT[15:0]`` clears. The fill follows one
+cycle later, when ``ref_ready`` rises, RUN[10] is set, and ``base`` and
+``ROW_COUNT[31:16]`` clear. RUN[10] stays clear if a held ``ref_sof`` word,
+or one that transfers at that edge, becomes word 0 of row 0.
+
 A row whose last word transfers at edge ``e`` is resident for a residency
 check at cycle ``e + 2`` or later. ``base`` changes at cycle 538 of each
 processed camera row, and ``ref_ready`` follows it in the same cycle.
@@ -225,7 +231,7 @@ about 140 ns.
    * - 0x01
      - ``RUN``
      - RW
-     - write [7:0]: run number. Read: [7:0] current run number (0), [8] run active, [9] run start pending, [10] fill seeking ``ref_sof``, [11] waiting for the run's first row. The current number changes when the write is performed.
+     - write [7:0]: run number. Read: [7:0] current run number (0), [8] run active, [9] run start pending, [10] fill seeking ``ref_sof``, [11] waiting for the run's first row. The current number changes when the write is performed. [10] clears at the edge at which the ``ref_sof`` word transfers, and [11] at the edge that samples the run's first processed ``cam_sol`` beat.
    * - 0x02
      - ``GAIN``
      - RW
@@ -303,8 +309,9 @@ about 140 ns.
      - R
      - [15:0] camera rows processed in the run, [31:16] reference rows completed in the run
 
-Unmapped addresses read as zero and ignore writes. Counters saturate at
-0xFFFF. Every register resets with ``rst_n``.
+Unmapped addresses read as zero and ignore writes. Bits outside the listed
+fields read as zero and ignore writes. Counters saturate at 0xFFFF. Every
+register resets with ``rst_n``.
 
 A count moves a fixed time after its event. Cycle ``8 s + t`` of a row is
 ``t`` cycles after the edge that samples beat 0 of segment ``s`` (design
@@ -388,7 +395,7 @@ synchronizers pass the pin straight through.
      - While asserted
    * - ``rst_n``
      - 6 ``clk`` cycles
-     - ``ref_ready`` low, camera beats dropped, both output streams idle, register requests held without acknowledge; after it, no run is active until a run start
+     - ``ref_ready`` low, camera beats dropped, both output streams idle with zero data, register requests held without acknowledge; after it, no run is active until a run start
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - ``reg_req`` not sampled, ``reg_ack`` low

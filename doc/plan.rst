@@ -279,9 +279,12 @@ Run start and framing
 ---------------------
 
 A RUN register write with a new run number requests a run start. The request
-is held pending until the core pipeline is idle, which is at the first cycle
-with no row in progress and at least 64 cycles after the last processed
-row's last beat. Then the run starts: ``base`` and the fill's row count are
+is held pending until the core pipeline is idle. A row, processed or
+dropped, is in progress from the edge that samples its ``cam_sol`` beat
+through the edge that samples its last beat. Once the request is pending,
+the run starts at the first edge with no row in progress at which no row
+starts and that is at least 64 cycles after the last processed row's last
+beat. Then ``base`` and the fill's row count are
 cleared, no row is resident, row count ``k`` restarts at 0 and the next row is
 a first row. A run start never takes effect while a row is being processed.
 
@@ -295,7 +298,8 @@ shortest row period is 544 cycles. A row, processed or dropped, is exactly
 the 512 beats sampled on consecutive edges from its ``cam_sol`` beat, and no
 row starts inside another. In a processed row a beat with ``cam_valid`` low
 is taken as zero pixels and counted in ``CAM_FRAMING``, as is a ``cam_sol`` on
-a later beat of the row. In a processed row other than the run's first, a
+a later beat of the row. A beat is counted once, even with ``cam_valid`` low
+and ``cam_sol`` high. In a processed row other than the run's first, a
 ``cam_sof`` on the ``cam_sol`` beat is counted in ``CAM_FRAMING`` and the row
 is still processed. A ``cam_sof`` on any other beat or on a dropped row is
 ignored. Beats outside rows are ignored.
@@ -390,7 +394,8 @@ A single-bit error is corrected and counted in ``ECC_CORRECTED``. A double
 error is counted in ``ECC_UNCORRECTABLE``, and the word is replaced by the
 decoded row-above word of the left neighbour (segment 1 for segment 0) with
 both variances set to the initial variance, even when that word was itself
-uncorrectable. The segment word flags both cases. Words are counted at their segment's update in the
+uncorrectable, in which case its data bits are taken as read. The segment
+word flags both cases. Words are counted at their segment's update in the
 row that uses them (the interface specification, Register port, gives the
 cycle), so the first row of a run, which takes the initial state, counts
 nothing.
