@@ -119,10 +119,26 @@ least 32 cycles.
 
 The search is centred on the prediction, which carries the drift, so a
 steady drift is followed without lag and the trackable limit applies to the
-change of drift from one row to the next. Horizontally that change may be
-up to ``H - 2`` pixels, one pixel at W = 7: with rounding of the centre it
-keeps the winner at least one column off the window's edge, where the
-parabola can still be fitted. Vertically it may be up to half a row.
+change of drift from one row to the next. With the reset values of
+``GAIN``, ``PROC_NOISE`` and ``MEAS_NOISE_X`` (``g`` and ``gd`` of 0.25, ``Q``
+of 0.125 and ``R`` of 1.0 down to 0.125 pixel squared) the horizontal change
+may be up to 1, 2, 2 and 3 pixels at W = 7, 9, 11 and 13. Vertically it may
+be up to half a row at every W.
+
+The second row after the change sets the horizontal limit. The first row's
+prediction misses by the change. Its update takes a fraction ``K'`` of the
+miss into ``pos`` (steps 2 to 4 of the tracker update, the left neighbour's
+blend included), about 0.65 at these gains in the model, and step 5 adds
+only ``gd K'`` of the change to the drift. The second row's prediction then
+misses by ``1 - K'`` of the change in position and ``1 - gd K'`` in drift,
+together about 1.2 times the change. Single segments, whose measurements
+scatter, miss by up to about 1.4 times the change. From the third row on the
+learnt drift grows and the miss falls. With the centre rounded, the winner
+stays at least one column off the window's edge, where the parabola can
+still be fitted, while the miss is below ``H - 1`` pixels. The limits above
+are the largest whole-pixel changes that keep 1.4 times the change below
+``H - 1``. On textured scenes in the model they hold, and one pixel more
+loses segments to low confidence and re-centring.
 
 W = 7 is set. It is the smallest width that the requirements accept, and
 the cell count grows with W (51,309 cells at W = 7 and 54,642 at W = 9 in a
@@ -262,9 +278,12 @@ Run start and framing
 ---------------------
 
 A RUN register write with a new run number requests a run start. The request
-is held pending until the core pipeline is idle, which is at the first cycle
-with no row in progress and at least 64 cycles after the last processed
-row's last beat. Then the run starts: ``base`` and the fill's row count are
+is held pending until the core pipeline is idle. A row, processed or
+dropped, is in progress from the edge that samples its ``cam_sol`` beat
+through the edge that samples its last beat. Once the request is pending,
+the run starts at the first edge with no row in progress at which no row
+starts and that is at least 64 cycles after the last processed row's last
+beat. Then ``base`` and the fill's row count are
 cleared, no row is resident, row count ``k`` restarts at 0 and the next row is
 a first row. A run start never takes effect while a row is being processed.
 
@@ -278,8 +297,11 @@ shortest row period is 544 cycles. A row, processed or dropped, is exactly
 the 512 beats sampled on consecutive edges from its ``cam_sol`` beat, and no
 row starts inside another. In a processed row a beat with ``cam_valid`` low
 is taken as zero pixels and counted in ``CAM_FRAMING``, as is a ``cam_sol`` on
-a later beat of the row. A ``cam_sof`` on a later row of a run is ignored.
-Beats outside rows are ignored.
+a later beat of the row. A beat is counted once, even with ``cam_valid`` low
+and ``cam_sol`` high. In a processed row other than the run's first, a
+``cam_sof`` on the ``cam_sol`` beat is counted in ``CAM_FRAMING`` and the row
+is still processed. A ``cam_sof`` on any other beat or on a dropped row is
+ignored. Beats outside rows are ignored.
 
 Reference fill. After a run start the fill discards words until a word with
 ``ref_sof`` arrives, and that word is word 0 of row 0. Every 256 words then
@@ -300,9 +322,10 @@ rows are missing are flagged not resident.
 The stripe starts at ``base = 0``, and the fill can deliver row 8 only
 after the first retirement. In the model, at the steady limit of half a row
 per row, the first rows find all their rows for ``v0`` up to 4. A run that
-starts at ``v0 = 6`` has 53, 29 and 24 segments of rows 1 to 3 flagged not
-resident until the stripe catches up, so software should start a run with
-``v0`` of 4 or less.
+starts at ``v0 = 6`` has segments flagged not resident until the stripe
+catches up, so software should start a run with ``v0`` of 4 or less. Their
+number depends on the scene. The counts of one textured scene of the model,
+53, 29 and 24 segments in rows 1 to 3, are an example only.
 
 Dewarp
 ------
@@ -370,9 +393,11 @@ A single-bit error is corrected and counted in ``ECC_CORRECTED``. A double
 error is counted in ``ECC_UNCORRECTABLE``, and the word is replaced by the
 decoded row-above word of the left neighbour (segment 1 for segment 0) with
 both variances set to the initial variance, even when that word was itself
-uncorrectable. The segment word flags both cases. Words are counted when
-they are used, which for segments 0 and 1 is at the next row's first beat,
-so the first row of a run, which takes the initial state, counts nothing.
+uncorrectable, in which case its data bits are taken as read. The segment
+word flags both cases. Words are counted at their segment's update in the
+row that uses them (the interface specification, Register port, gives the
+cycle), so the first row of a run, which takes the initial state, counts
+nothing.
 
 Error injection. ``INJECT_CTRL`` arms an injection for one segment; the next
 write of that segment's word XORs ``INJECT_HI:INJECT_LO`` into the code word
