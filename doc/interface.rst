@@ -326,6 +326,8 @@ Where requests meet
      - sampled at a run start; a write after the run start has no effect until the next run
    * - ``INJECT_CTRL`` write while an injection is armed
      - the new segment and mask replace the armed ones
+   * - ``INJECT_CTRL`` write performed at cycle ``8 s + 35`` of a row, the field-store write of the armed segment ``s`` (design plan, Cycle plan)
+     - segment ``s``'s write is injected, and the written segment and arm bit take effect from the next field-store write
    * - counter increment in the same ``clk`` cycle as a clear
      - the counter becomes 1, so no event is lost
    * - counter increment in the same ``clk`` cycle as a read

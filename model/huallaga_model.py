@@ -746,7 +746,7 @@ class Block:
 
         # field store write with injection
         write_edge = work["start"] + SEGMENT_BEATS * segment + STORE_WRITE_CYCLE
-        self.schedule(write_edge, lambda: self.store_write(segment, state.pack()))
+        self.schedule(write_edge - 1, lambda: self.store_write(segment, state.pack(), write_edge))
 
         # segment word
         word = state.pos_x & 0xFFF
@@ -759,9 +759,12 @@ class Block:
         word |= (measurement.conf >> 5) << 29
         self.segment_words.append((work["start"] + SEGMENT_BEATS * segment + LATENCY, word))
 
-    def store_write(self, segment, word):
-        # The word is kept clean beside its count of flipped code bits, which
-        # is all that SEC-DED classification needs.
+    def store_write(self, segment, word, write_edge):
+        # The write request, one edge ahead of the write, takes the arm as it
+        # stands after the accesses performed at its edge. An INJECT_CTRL write
+        # performed at the write's edge therefore replaces the arm only after
+        # this injection. The word is kept clean beside its count of flipped
+        # code bits, which is all that SEC-DED classification needs.
         control = self.registers[REG_INJECT_CTRL]
         flips = 0
         if control & 0x100 and control & 0x3F == segment:
@@ -770,7 +773,10 @@ class Block:
             if flips > 2:
                 raise ValueError("only single and double injections are modelled")
             self.registers[REG_INJECT_CTRL] = control & ~0x100
-        self.store[segment] = (word, flips)
+
+        def write():
+            self.store[segment] = (word, flips)
+        self.schedule(write_edge, write)
 
     def dewarp_segment(self, work, segment):
         window, first_word, centre_offset = work["windows"][segment]

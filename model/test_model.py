@@ -124,3 +124,27 @@ def test_dewarp_pixel_clamps_to_window():
     assert hm.dewarp_pixel(window, 5, 0, words, 40, 4000, 0) == (46 * 1 + 47 * 15 + 8) >> 4
     # half a row down blends rows 1 and 2
     assert hm.dewarp_pixel(window, 5, 1, words, 40, 0, 16 + 8) == (0 * 8 + 30 * 8 + 8) >> 4
+
+
+# INJECTION
+def test_injection_control_write_at_the_injected_write():
+    # Segment 5 is armed, and INJECT_CTRL = 0x13C is performed at the edge of
+    # segment 5's field-store write in the run's first row. Segment 5 takes
+    # the flip, and segment 60 stays armed for its own write later in the row.
+    start = 200
+    meeting = start + 8 * 5 + hm.STORE_WRITE_CYCLE
+    camera = [(0, 0, 0, 0)] * start + [(1, int(beat == 0), int(beat == 0), 0) for beat in range(hm.ROW_BEATS)]
+    accesses = [
+        hm.Access(0, True, hm.REG_INJECT_LO, 1, performs=[10]),
+        hm.Access(0, True, hm.REG_INJECT_CTRL, 0x105, performs=[20]),
+        hm.Access(0, True, hm.REG_RUN, 1, performs=[30]),
+        hm.Access(0, True, hm.REG_INJECT_CTRL, 0x13C, performs=[meeting]),
+        hm.Access(0, False, hm.REG_INJECT_CTRL, performs=[meeting + 1]),
+        hm.Access(0, False, hm.REG_INJECT_CTRL, performs=[start + 700]),
+    ]
+    block = hm.Block(hm.Stimulus(camera, [], accesses, end=start + 800), width=7)
+    results = block.run()
+    assert block.store[5][1] == 1
+    assert results.reads[4] == 0x13C
+    assert block.store[60][1] == 1
+    assert results.reads[5] == 0x03C

@@ -245,14 +245,22 @@ module hreg_regs #(
       inject_segment <= command_write_data[5:0];
   end
 
-  // Write wins over inject_done
+  // inject_done arrives one cycle after the injected store write. It is
+  // ignored in the cycle after an INJECT_CTRL write, because it then belongs
+  // to the arm that the write has already replaced.
+  logic inject_written;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      inject_written <= 1'b0;
       inject_armed <= 1'b0;
-    else if (write_strobe[int'(ADDRESS_INJECT_CTRL)])
-      inject_armed <= command_write_data[8];
-    else if (inject_done)
-      inject_armed <= 1'b0;
+    end else begin
+      inject_written <= write_strobe[int'(ADDRESS_INJECT_CTRL)];
+      if (write_strobe[int'(ADDRESS_INJECT_CTRL)])
+        inject_armed <= command_write_data[8];
+      else if (inject_done && !inject_written)
+        inject_armed <= 1'b0;
+    end
   end
 
   // RUN START

@@ -201,7 +201,6 @@ module hreg_regs_tb;
   always @(posedge clk) begin
     for (int index = 0; index < 7; index++)
       counts[index] <= ($urandom % 64) < count_rate[index];
-    inject_done <= inject_armed && $urandom % 40 == 0;
     if ($urandom % 8 == 0) begin
       wait_ref_sof <= $urandom;
       wait_cam_sof <= $urandom;
@@ -210,12 +209,51 @@ module hreg_regs_tb;
     end
   end
 
+  // FIELD STORE
+  // One segment is written every eighth cycle in turn, and inject_done
+  // follows a write of the armed segment by one cycle. For the meeting
+  // tests, the cycling stops and one write of meeting_segment is placed at
+  // meeting_offset cycles from the next INJECT_CTRL write that the core
+  // performs (-1 is the cycle of its accept).
+  bit          store_cycling = 1'b1;
+  int          store_phase = 0;
+  logic [5:0]  cycle_segment = '0;
+  bit          meeting_wanted = 1'b0;
+  int          meeting_offset = 0;
+  logic [5:0]  meeting_segment = '0;
+  int          meetings = 0;
+  logic        control_accept;
+  logic        control_perform;
+  logic [1:0]  control_after = '0;
+  logic        meeting_write;
+  logic        store_write;
+  logic [5:0]  store_segment;
+
+  assign control_accept = u_regs.accept && transfer_write && transfer_address == 8'h0C;
+  assign control_perform = u_regs.write_strobe[8'h0C];
+  assign meeting_write = meeting_wanted && (meeting_offset == -1 ? control_accept
+                                          : meeting_offset == 0 ? control_perform
+                                          : control_after[meeting_offset - 1]);
+  assign store_write = meeting_write || (store_cycling && store_phase == 0);
+  assign store_segment = meeting_write ? meeting_segment : cycle_segment;
+
+  always @(posedge clk) begin
+    store_phase <= (store_phase + 1) % 8;
+    if (store_phase == 0)
+      cycle_segment <= cycle_segment + 6'd1;
+    control_after <= {control_after[0], control_perform};
+    if (meeting_write)
+      meetings++;
+    inject_done <= core_rst_n_sync && store_write && inject_armed && inject_segment == store_segment;
+  end
+
   // REFERENCE MODEL
   // Follows every access that the core performs, with the values of the
   // register map table, and predicts outputs and read data.
   logic [31:0] model_word [16];
   logic [5:0]  model_segment;
   logic        model_armed;
+  logic        model_injected = 1'b0;    // the previous cycle's store write was injected
   logic [7:0]  model_run_number;
   logic        model_start;
   logic [15:0] model_counter [7];
@@ -280,9 +318,11 @@ module hreg_regs_tb;
     logic [31:0] data;
     logic        start;
     logic        clear;
+    logic        inject;
 
     if (!core_rst_n_sync) begin
       model_reset();
+      model_injected <= 1'b0;
     end else begin
       perform = u_regs.execute;
       write = perform & u_regs.command_write;
@@ -299,10 +339,14 @@ module hreg_regs_tb;
       if (write && address >= 8'h02 && address <= 8'h0B)
         model_word[address] <= data & word_mask(address);
 
+      // A store write takes the arm in place in its cycle, and a write of
+      // INJECT_CTRL in the same cycle replaces it.
+      inject = store_write && model_armed && model_segment == store_segment;
+      model_injected <= inject;
       if (write && address == 8'h0C) begin
         model_segment <= data[5:0];
         model_armed <= data[8];
-      end else if (inject_done) begin
+      end else if (inject) begin
         model_armed <= 1'b0;
       end
 
@@ -343,7 +387,10 @@ module hreg_regs_tb;
       fail("INIT_VAR outputs differ from the model");
     if (inject_mask !== {model_word[11], model_word[10]})
       fail("inject_mask differs from the model");
-    if (inject_segment !== model_segment || inject_armed !== model_armed)
+    if (core_rst_n_sync === 1'b1 && inject_done !== model_injected)
+      fail("injected store write differs from the model");
+    // inject_armed falls one cycle after the injected write, with inject_done
+    if (inject_segment !== model_segment || (inject_armed !== model_armed && !model_injected))
       fail("injection control differs from the model");
     if (run_number !== model_run_number || run_start_request !== model_start)
       fail("run control differs from the model");
@@ -699,6 +746,28 @@ module hreg_regs_tb;
     access(1'b0, 8'h0C, '0);
     repeat (400) @(posedge clk);
     access(1'b0, 8'h0C, '0);
+
+    // INJECT_CTRL write performed around the armed segment's store write.
+    // The new segment must stay armed and be injected at its own write.
+    store_cycling = 1'b0;
+    for (int offset = -1; offset <= 2; offset++) begin
+      access(1'b1, 8'h0C, 32'h0000_0105);
+      meetings = 0;
+      meeting_segment = 6'd5;
+      meeting_offset = offset;
+      meeting_wanted = 1'b1;
+      access(1'b1, 8'h0C, 32'h0000_013C);
+      repeat (4) @(posedge clk);
+      meeting_wanted = 1'b0;
+      if (meetings != 1)
+        fail($sformatf("store write at offset %0d placed %0d times", offset, meetings));
+      read_check(8'h0C, 32'h0000_013C);
+      store_cycling = 1'b1;
+      repeat (520) @(posedge clk);
+      store_cycling = 1'b0;
+      read_check(8'h0C, 32'h0000_003C);
+    end
+    store_cycling = 1'b1;
 
     // Random traffic with events and status changing
     for (int index = 0; index < 7; index++)
