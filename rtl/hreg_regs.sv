@@ -129,10 +129,11 @@ module hreg_regs #(
   logic [COUNTERS-1:0][15:0] counter;
 
   // REQUEST DETECTION
-  // rst_n must stay low for at least 4 clk cycles. The request is then first
-  // sampled 6 clk cycles (44 ns) or more after the reset asserted, later than
+  // rst_n must stay low for at least 6 clk cycles. The request is then first
+  // sampled 8 clk cycles (59 ns) or more after the reset asserted, well after
   // the port takes back a request whose acknowledge it caught just before the
-  // reset (two reg_clk cycles, 40 ns), so that access is not repeated.
+  // reset (two reg_clk cycles plus a clock-to-output), so that access is not
+  // repeated.
   hreg_sync u_sync_request (
     .clk      (clk),
     .rst_n    (rst_n),
