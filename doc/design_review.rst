@@ -43,7 +43,7 @@ it. Bench runs are named by their ``+case=`` argument.
      - Run-start command flushes the stripe, restarts the fill's row count
        and takes the first row's state from the initial-state registers;
        rows after a core reset are dropped until a run starts.
-     - ``runs``
+     - ``runs``, ``gaps`` (first rows in the cycle after a run start)
    * - 4
      - Field-store read of the next row's segment 0 met the write of segment
        63 at a legal 33-cycle gap; segment 0's read was timed from a row

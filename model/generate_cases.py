@@ -103,6 +103,7 @@ class Case:
         self.end = None
         self.truth = {}                  # processed-row start -> shift function
         self.base_reached = None         # lowest stripe base that the run must reach
+        self.timed_run_start = False     # a first row comes in the cycle after its run start
 
     # camera
     def row(self, start, pixels, sof=False, invalid=(), extra_sol=(), truth=None, length=hm.ROW_BEATS):
@@ -204,8 +205,9 @@ def evaluate(case):
     nominal = hm.simulate(stimulus, WIDTH, NOMINAL_DELAY)
     for delay in CHECK_DELAYS:
         compare(case.name, nominal, hm.simulate(stimulus, WIDTH, delay), f"delay {delay}", stimulus.accesses)
-    compare(case.name, nominal, hm.simulate(stimulus, WIDTH, NOMINAL_DELAY, run_start_slack=3),
-            "a later run start", stimulus.accesses)
+    if not case.timed_run_start:
+        compare(case.name, nominal, hm.simulate(stimulus, WIDTH, NOMINAL_DELAY, run_start_slack=3),
+                "a later run start", stimulus.accesses)
     if case.base_reached is not None:
         highest = max((base for _, base in nominal.base_history), default=0)
         if highest < case.base_reached:
@@ -463,6 +465,13 @@ def case_gaps():
     # Rows 0 to 9 come at every line gap from 32 to 40 cycles. Reference row
     # 12, which row 11 needs, is held back so that it completes 200 cycles
     # into the 1,000-cycle gap before row 11.
+    #
+    # Runs 2 and 3 are each requested in the last row of the run before, and
+    # their first rows come 64 idle cycles after that row, in the cycle after
+    # the run start. Run 2 lies above the image, where every row counts as
+    # resident, after run 1 within it. Run 3 lies within the image, none of
+    # whose rows has arrived, after run 2. Segment 0 of each first row must
+    # take the new run's prediction, as the other segments do.
     case = Case("gaps", 104)
     image = texture(1104, 24)
     truth = steady(-1.25, 0.5, 0.2, 0.0)
@@ -482,8 +491,27 @@ def case_gaps():
     case.image(image, edge + WRITE_SETTLE, pacing=pacing)
     last = rows_at(case, image, starts, truth)
     case.late_row = (late_row, late_complete)
+
+    # run 2, above the image
+    case.timed_run_start = True
+    start_run(case, starts[-1] - 20, number=2, init_pos=(0.0, -3.0))
+    case.read(starts[-1] + 160, hm.REG_ROW_COUNT, 0x0000FFFF, expect=len(starts))
+    case.read(starts[-1] + 220, hm.REG_ROWS_DROPPED, 0xFFFF, expect=0)
+    gap = hm.RUN_START_IDLE
+    starts = [last + 1 + gap + ROW_PERIOD * k for k in range(3)]
+    last = rows_at(case, image, starts, steady(-1.25, 0.5, -3.0, 0.0))
+    case.read(starts[0] + 300, hm.REG_NOT_RESIDENT, 0xFFFF, expect=0)
+    case.read(starts[0] + 360, hm.REG_RECENTRED, 0xFFFF)
+
+    # run 3, within the image
+    start_run(case, starts[-1] - 20, number=3, init_pos=(0.0, 0.75))
+    first = last + 1 + gap
+    case.image(image, first + 100)
+    starts = [first + ROW_PERIOD * k for k in range(3)]
+    last = rows_at(case, image, starts, steady(0.0, 0.0, 0.75, 0.0))
     finish(case, last + hm.LATENCY, [
-        (hm.REG_NOT_RESIDENT, 0xFFFF, 0),
+        (hm.REG_NOT_RESIDENT, 0xFFFF, None),
+        (hm.REG_RECENTRED, 0xFFFF, None),
         (hm.REG_ROWS_DROPPED, 0xFFFF, 0),
         (hm.REG_ROW_COUNT, 0x0000FFFF, len(starts)),
     ])

@@ -179,6 +179,7 @@ module hreg_tracker (
   // PARAMETERS
   logic        run_clk;
   logic        row_clk;
+  logic [54:0] initial_word;
   logic [54:0] initial_state;
   logic [7:0]  left_gain;
   logic [7:0]  drift_gain;
@@ -201,8 +202,10 @@ module hreg_tracker (
     .gated_clk   (row_clk)
   );
 
+  assign initial_word = {3'd0, init_var_y, init_drift_y, init_pos_y, init_var_x, init_drift_x, init_pos_x};
+
   always_ff @(posedge run_clk) begin
-    initial_state <= {3'd0, init_var_y, init_drift_y, init_pos_y, init_var_x, init_drift_x, init_pos_x};
+    initial_state <= initial_word;
   end
 
   always_ff @(posedge row_clk) begin
@@ -271,37 +274,31 @@ module hreg_tracker (
   // PREDICTION
   logic signed [9:0] staged_h;
   logic signed [9:0] staged_v;
-  logic              initial_load;
   logic              pred_advance;
   logic              pred_shift;
 
   assign pred_advance = row_cycle[2:0] == 3'd1 && row_cycle <= 10'd497;
   assign pred_shift = pred_advance || (above_valid && above_segment == 6'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      initial_load <= 1'b0;
-    end else begin
-      initial_load <= run_start;
-    end
-  end
-
   logic [56:0] centre_word;
   logic signed [9:0] centre_h;
   logic signed [9:0] centre_v;
 
-  assign centre_word = initial_load ? {2'b0, initial_state} : above_word;
+  // A run's first row may start in the cycle after run_start and check
+  // segment 0 in that cycle, so the initial prediction is loaded at the run
+  // start itself, from the INIT inputs rather than from initial_state.
+  assign centre_word = run_start ? {2'b0, initial_word} : above_word;
   assign centre_h = search_centre(position_sum(centre_word, 0, 12, 8));
   assign centre_v = search_centre(position_sum(centre_word, 27, 39, 6));
 
   // Segments 0 and 1 arrive together in the row's tail: segment 0 goes to
   // the output as segment 1 is staged, and segment 1 follows after beat 0.
   always_ff @(posedge clk) begin
-    if (initial_load || above_valid) begin
+    if (run_start || above_valid) begin
       staged_h <= centre_h;
       staged_v <= centre_v;
     end
-    if (initial_load) begin
+    if (run_start) begin
       pred_h <= centre_h;
       pred_v <= centre_v;
     end else if (pred_shift) begin
