@@ -129,10 +129,11 @@ module hreg_regs #(
   logic [COUNTERS-1:0][15:0] counter;
 
   // REQUEST DETECTION
-  // rst_n must stay low for at least 4 clk cycles. The request is then first
-  // sampled 6 clk cycles (44 ns) or more after the reset asserted, later than
+  // rst_n must stay low for at least 6 clk cycles. The request is then first
+  // sampled 8 clk cycles (59 ns) or more after the reset asserted, well after
   // the port takes back a request whose acknowledge it caught just before the
-  // reset (two reg_clk cycles, 40 ns), so that access is not repeated.
+  // reset (two reg_clk cycles plus a clock-to-output), so that access is not
+  // repeated.
   hreg_sync u_sync_request (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -245,14 +246,22 @@ module hreg_regs #(
       inject_segment <= command_write_data[5:0];
   end
 
-  // Write wins over inject_done
+  // inject_done arrives one cycle after the injected store write. It is
+  // ignored in the cycle after an INJECT_CTRL write, because it then belongs
+  // to the arm that the write has already replaced.
+  logic inject_written;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      inject_written <= 1'b0;
       inject_armed <= 1'b0;
-    else if (write_strobe[int'(ADDRESS_INJECT_CTRL)])
-      inject_armed <= command_write_data[8];
-    else if (inject_done)
-      inject_armed <= 1'b0;
+    end else begin
+      inject_written <= write_strobe[int'(ADDRESS_INJECT_CTRL)];
+      if (write_strobe[int'(ADDRESS_INJECT_CTRL)])
+        inject_armed <= command_write_data[8];
+      else if (inject_done && !inject_written)
+        inject_armed <= 1'b0;
+    end
   end
 
   // RUN START
