@@ -35,7 +35,7 @@ CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json 
 .PHONY: cts grt route gds signoff
 .PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
-.PHONY: test model-test cases-check bench
+.PHONY: test model-test cases-check unit-regs bench
 .PHONY: kit test-banned-cells eco
 
 # FLOW STAGES
@@ -252,7 +252,14 @@ cases-check:
 bench:
 	$(SIGNOFF) run signoff/huallaga_reg.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/bench
 
-test: model-test cases-check bench
+# The register block's unit bench times register writes to exact core cycles,
+# which the top-level bench can't.
+unit-regs:
+	mkdir -p build
+	sh tb/unit/run_hreg_regs.sh > build/unit-regs.log 2>&1 || { tail -20 build/unit-regs.log; exit 1; }
+	tail -2 build/unit-regs.log
+
+test: model-test cases-check unit-regs bench
 
 # CI
 ci: test ci-flow

@@ -5,7 +5,7 @@ module hreg_regs_tb;
   localparam int W = 9;
   localparam real CLK_PERIOD = 7.407;
   localparam real REG_CLK_PERIOD = 20.0;
-  localparam real CORE_RESET_LENGTH = 4 * CLK_PERIOD;
+  localparam real CORE_RESET_LENGTH = 6 * CLK_PERIOD;
   localparam real PORT_RESET_LENGTH = 4 * REG_CLK_PERIOD;
   localparam real SWEEP_FIRST = -100.0;
   localparam real SWEEP_STEP = 1.9;
