@@ -85,12 +85,19 @@ it. Bench runs are named by their ``+case=`` argument.
    * - 9
      - Second review, case 1: a segment on a blank margin that coasts at the
        old vertical drift held back retirement, so the stripe advanced at its
-       pace and 63 good segments lost residency.
+       pace and 63 good segments lost residency. A margin brighter than grey
+       64, or a band of lines running down the web, did the same after that
+       fix: its three rows tie, the lowest index took the row above with the
+       confidence of the horizontal fit, and the segment ran up by a row per
+       row and held the stripe back.
      - serious
      - Only confident segments hold back retirement (all when none is); a
        segment left behind is not resident, flagged and re-centred; segment
-       0 re-centres on segment 1's row-above state.
-     - ``lost_segment``
+       0 re-centres on segment 1's row-above state. A tie on an axis without
+       structure carries no measurement, so that axis takes a gain of 0, and
+       a segment without a vertical measurement is low confidence.
+     - ``lost_segment`` (run 1 a dark margin, run 2 a grey margin and a band
+       of vertical lines at the reset values)
    * - 10
      - Second review, case 2: the DMA's held first word of the next run was
        taken as a row of the old run, or the new row 0 was flushed by the

@@ -185,9 +185,25 @@ the vertex is clamped to one row either side of the centre row.
 Measured position: ``m_x = 16 (h + wx) + fx`` and ``m_y = 16 v + fy``, both
 Q.4 like the state.
 
-Confidence: ``conf = min(255, den_h >> 2)`` for a valid measurement, 0
-otherwise. The measurement is *low confidence* when it is invalid or
-``conf < CONF.threshold``.
+Axes without structure. A segment on a flat margin, or on lines that run
+down the web, gives equal sums along an axis, and the lowest-index rule then
+picks a winner that says nothing about the shift. Such an axis carries no
+measurement:
+
+* the horizontal axis, when no candidate right of the winner in its row has
+  a higher SAD than the winner;
+* the vertical axis, when ``a_v`` and ``c_v`` both equal the winner's SAD.
+  This covers a flat column and two equal minima a row apart, where the
+  parabola has no vertex.
+
+A tie of two neighbouring candidates with a higher sum beyond them is a
+measurement, of a vertex halfway between them (``fx`` or ``fy`` of
+magnitude 8).
+
+Confidence: ``conf = min(255, den_h >> 2)`` for a valid measurement whose
+horizontal axis carries a measurement, 0 otherwise. The measurement is *low
+confidence* when it is invalid, when ``conf < CONF.threshold`` or when its
+vertical axis carries no measurement.
 
 Tracker update
 --------------
@@ -205,11 +221,12 @@ first beat.
    ``g`` the left-neighbour gain (Q0.8):
    ``prior = sat(pred + ((g (N[s-1].pos - pred)) >>> 8))`` and
    ``prior_v = pv + ((g (N[s-1].var - pv)) >>> 8)``.
-3. Gain. For a valid measurement: ``R = MEAS_NOISE`` entry number
-   ``conf >> 6`` of the axis, ``S = min(255, prior_v + R)``, with ``S = 1`` when
-   that sum is 0; ``RECIP(S) = min(65535, 65536 / S)`` (integer division);
-   ``K = min(256, (prior_v * RECIP(S) + 128) >> 8)``, a Q0.8 gain. For an
-   invalid measurement ``K = 0``.
+3. Gain. For a valid measurement on an axis that carries one:
+   ``R = MEAS_NOISE`` entry number ``conf >> 6`` of the axis,
+   ``S = min(255, prior_v + R)``, with ``S = 1`` when that sum is 0;
+   ``RECIP(S) = min(65535, 65536 / S)`` (integer division);
+   ``K = min(256, (prior_v * RECIP(S) + 128) >> 8)``, a Q0.8 gain. Otherwise
+   ``K = 0``, and the axis moves by its prediction and prior alone.
 4. State: ``pos = sat(prior + ((K (m - prior)) >>> 8))`` and
    ``var = prior_v - ((K prior_v) >> 8)``.
 5. Drift, with ``gd`` the drift gain (Q0.8):

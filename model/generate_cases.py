@@ -103,6 +103,7 @@ class Case:
         self.end = None
         self.truth = {}                  # processed-row start -> shift function
         self.base_reached = None         # lowest stripe base that the run must reach
+        self.structureless = None        # (first row start, segments that alone may be flagged)
 
     # camera
     def row(self, start, pixels, sof=False, invalid=(), extra_sol=(), truth=None, length=hm.ROW_BEATS):
@@ -210,6 +211,14 @@ def evaluate(case):
         highest = max((base for _, base in nominal.base_history), default=0)
         if highest < case.base_reached:
             raise CaseError(f"{case.name}: base reaches only {highest}, the case needs {case.base_reached}")
+    if case.structureless is not None:
+        first, segments = case.structureless
+        for record in nominal.rows:
+            flagged = {segment for segment, entry in enumerate(record.segments)
+                       if entry.low or entry.recentred or not entry.resident}
+            if record.start >= first and not flagged <= segments:
+                raise CaseError(f"{case.name}: row {record.run_row} flags segments {sorted(flagged - segments)}, "
+                                f"which have structure")
     for index, access in enumerate(stimulus.accesses):
         expect = access.expect
         if not access.write and expect is not None and (nominal.reads[index] & access.mask) != expect:
@@ -825,6 +834,31 @@ def case_lost_segment():
     first = edge + WRITE_SETTLE + 1400
     starts = [first + ROW_PERIOD * k for k in range(18)]
     last = rows_at(case, image, starts, truth)
+    finish(case, last + hm.LATENCY, [
+        (hm.REG_NOT_RESIDENT, 0xFFFF, None),
+        (hm.REG_RECENTRED, 0xFFFF, None),
+    ])
+
+    # Run 2 has every register at its reset value and a static scene with a
+    # grey margin of 200 over pixels 0 to 37 and a band of vertical lines over
+    # pixels 1000 to 1199. Segments 0 and 32 to 36 see no vertical structure,
+    # so their rows tie, and only they may be flagged.
+    image = texture(1209, 34)
+    lines = texture(1309, 1)[0]
+    for line in image:
+        line[:38] = bytes([200]) * 38
+        line[1000:1200] = lines[1000:1200]
+    untaken = [index for index, edge in enumerate(hm.simulate(case.stimulus(), WIDTH, NOMINAL_DELAY).transfers)
+               if edge < 0]
+    edge = start_run(case, case.end, number=2, conf=hm.RESET_VALUES[hm.REG_CONF])
+    for index in untaken:
+        _, sol, sof, data = case.reference[index]
+        case.reference[index] = (edge + WRITE_SETTLE, sol, sof, data)
+    case.image(image, edge + WRITE_SETTLE)
+    first = edge + WRITE_SETTLE + len(untaken) + 700
+    starts = [first + ROW_PERIOD * k for k in range(30)]
+    last = rows_at(case, image, starts, steady(0.0, 0.0, 0.0, 0.0))
+    case.structureless = (first, {0, 32, 33, 34, 35, 36})
     finish(case, last + hm.LATENCY, [
         (hm.REG_NOT_RESIDENT, 0xFFFF, None),
         (hm.REG_RECENTRED, 0xFFFF, None),

@@ -183,6 +183,8 @@ class Measurement:
     m_y: int
     winner_x: int
     winner_y: int
+    measured_x: bool = False             # the axis carries a measurement
+    measured_y: bool = False
 
 
 def measure(scores, resident, h, v, width):
@@ -204,9 +206,16 @@ def measure(scores, resident, h, v, width):
     column = winner_x + half
     fraction_x, denominator_x = horizontal_fraction(row[column - 1], row[column], row[column + 1])
     fraction_y = vertical_fraction(scores[0][column], scores[1][column], scores[2][column], winner_y)
-    conf = min(255, denominator_x >> 2)
+
+    # A sum that does not rise right of the winner, or a column whose top and
+    # bottom rows both reach its lowest sum, says nothing about the shift on
+    # that axis.
+    best = row[column]
+    measured_x = any(score != best for score in row[column + 1:])
+    measured_y = not (scores[0][column] == best and scores[2][column] == best)
+    conf = min(255, denominator_x >> 2) if measured_x else 0
     return Measurement(True, conf, 16 * (h + winner_x) + fraction_x, 16 * v + fraction_y,
-                       winner_x, winner_y)
+                       winner_x, winner_y, measured_x, measured_y)
 
 
 # TRACKER
@@ -268,11 +277,11 @@ def tracker_step(above, left, measurement, low, params):
     left_x = None if left is None else (left.pos_x, left.var_x)
     left_y = None if left is None else (left.pos_y, left.var_y)
     pos_x, drift_x, var_x = axis_update(
-        above.pos_x, above.drift_x, above.var_x, left_x, measurement.m_x, measurement.valid,
+        above.pos_x, above.drift_x, above.var_x, left_x, measurement.m_x, measurement.measured_x,
         measurement.conf, params.left_gain, params.drift_gain, params.noise_x, params.table_x,
         DRIFT_X_BITS)
     pos_y, drift_y, var_y = axis_update(
-        above.pos_y, above.drift_y, above.var_y, left_y, measurement.m_y, measurement.valid,
+        above.pos_y, above.drift_y, above.var_y, left_y, measurement.m_y, measurement.measured_y,
         measurement.conf, params.left_gain, params.drift_gain, params.noise_y, params.table_y,
         DRIFT_Y_BITS)
     low_count = min(7, above.low_count + 1) if low else 0
@@ -720,7 +729,7 @@ class Block:
         scan = work["scan"][SEGMENT_PIXELS * segment:SEGMENT_PIXELS * (segment + 1)]
         scores = sad_table(scan, window, alignment, self.width)
         measurement = measure(scores, resident, h, v, self.width)
-        low = not measurement.valid or measurement.conf < params.threshold
+        low = not measurement.valid or measurement.conf < params.threshold or not measurement.measured_y
 
         states = work["states"]
         left = states[segment - 1] if segment > 0 else None

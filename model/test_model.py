@@ -56,6 +56,47 @@ def test_measurement_on_edge_is_invalid():
     assert measurement.m_y == 16 * 1 + 0
 
 
+def test_flat_axes_carry_no_measurement():
+    width = 7
+    params = hm.RowParameters.from_registers(hm.RESET_VALUES)
+    above = hm.SegmentState(pos_x=5, drift_x=0, var_x=64, pos_y=3, drift_y=0, var_y=64)
+
+    # a grey margin at the left edge of the image: every row ties, and the
+    # row is flat right of the winner
+    margin = [600, 400, 200, 0, 0, 0, 0]
+    measurement = hm.measure([margin, list(margin), list(margin)], True, 0, 0, width)
+    assert measurement.valid and (measurement.winner_x, measurement.winner_y) == (0, -1)
+    assert not measurement.measured_x and not measurement.measured_y
+    assert measurement.conf == 0
+    state = hm.tracker_step(above, None, measurement, True, params)
+    assert (state.pos_x, state.pos_y) == (5, 3)
+    assert state.var_x > above.var_x and state.var_y > above.var_y
+
+    # vertical lines: the columns are flat, the rows have structure
+    lines = [900, 500, 100, 300, 700, 800, 900]
+    measurement = hm.measure([lines, list(lines), list(lines)], True, 0, 0, width)
+    assert measurement.measured_x and not measurement.measured_y
+    assert measurement.conf == 150               # (500 + 300 - 200) >> 2
+    state = hm.tracker_step(above, None, measurement, True, params)
+    assert state.pos_x != 5 and state.pos_y == 3
+
+    # two equal minima a row apart give no vertex
+    measurement = hm.measure([lines, [v + 50 for v in lines], list(lines)], True, 0, 0, width)
+    assert measurement.winner_y == -1 and not measurement.measured_y
+
+
+def test_tie_with_structure_is_half_a_step():
+    width = 7
+    row = [900, 500, 100, 100, 700, 800, 900]
+    scores = [[v + 300 for v in row], row, [v + 200 for v in row]]
+    measurement = hm.measure(scores, True, 0, 0, width)
+    assert measurement.measured_x and measurement.measured_y
+    assert measurement.m_x == -16 + 8
+    scores = [[v + 300 for v in row], row, list(row)]
+    measurement = hm.measure(scores, True, 0, 0, width)
+    assert measurement.measured_y and measurement.m_y == 8
+
+
 # TRACKER STEP
 def test_axis_update_segment_zero():
     table = (0x10, 0x08, 0x04, 0x02)

@@ -15,7 +15,9 @@ module hreg_peak_fit #(
   output logic              meas_edge,
   output logic signed [8:0] meas_dx16,
   output logic signed [5:0] meas_dy16,
-  output logic [7:0]        meas_conf
+  output logic [7:0]        meas_conf,
+  output logic              meas_flat_h,     // no horizontal measurement
+  output logic              meas_flat_v      // no vertical measurement
 );
 
   localparam int H = (W - 1) / 2;
@@ -142,6 +144,7 @@ module hreg_peak_fit #(
   logic [12:0] left_value;
   logic [12:0] right_value;
   logic [12:0] column_value [3];
+  logic        rise_right;
 
   always_comb begin
     for (int column = 0; column < W; column++) begin
@@ -168,7 +171,20 @@ module hreg_peak_fit #(
     end
   end
 
+  // A row that stays at the winner's sum all the way to its right has no
+  // horizontal structure, whatever the fit gives.
+  always_comb begin
+    logic right_of_winner;
+    right_of_winner = 1'b0;
+    rise_right = 1'b0;
+    for (int column = 1; column < W; column++) begin
+      right_of_winner |= winner_column_hot[column-1];
+      rise_right |= right_of_winner && row_value[column] != winner.value;
+    end
+  end
+
   logic              near_edge;
+  logic              near_rise;
   logic signed [3:0] near_dx;
   logic signed [1:0] near_dy;
   logic [12:0]       near_left;
@@ -180,6 +196,7 @@ module hreg_peak_fit #(
 
   always_ff @(posedge clk) begin
     near_edge   <= winner_column_hot[0] || winner_column_hot[W-1];
+    near_rise   <= rise_right;
     near_dx     <= 4'(winner.column) - 4'(H);
     near_dy     <= 2'(winner.row) - 2'd1;
     near_left   <= left_value;
@@ -212,6 +229,8 @@ module hreg_peak_fit #(
   // neighbour with an equal sum would have won on its lower index. At an edge
   // the horizontal fit is dropped, so the division needs no zero-divisor case.
   logic              fit_edge;
+  logic              fit_flat_h;
+  logic              fit_flat_v;
   logic signed [3:0] fit_dx;
   logic signed [1:0] fit_dy;
   logic [13:0]       fit_den_h;
@@ -224,6 +243,8 @@ module hreg_peak_fit #(
 
   always_ff @(posedge clk) begin
     fit_edge        <= near_edge;
+    fit_flat_h      <= !near_rise;
+    fit_flat_v      <= near_top == near_centre && near_bottom == near_centre;
     fit_dx          <= near_dx;
     fit_dy          <= near_dy;
     fit_den_h       <= curvature_h[13:0];
@@ -277,6 +298,8 @@ module hreg_peak_fit #(
 
   typedef struct packed {
     logic              edge_hit;
+    logic              flat_h;
+    logic              flat_v;
     logic signed [3:0] dx;
     logic signed [1:0] dy;
     logic [7:0]        conf;
@@ -301,6 +324,8 @@ module hreg_peak_fit #(
     logic bit_h;
     logic bit_v;
     divide_carry[0].edge_hit   <= fit_edge;
+    divide_carry[0].flat_h     <= fit_flat_h;
+    divide_carry[0].flat_v     <= fit_flat_v;
     divide_carry[0].dx         <= fit_dx;
     divide_carry[0].dy         <= fit_dy;
     divide_carry[0].conf       <= (fit_den_h[13:10] != '0) ? 8'd255 : fit_den_h[9:2];
@@ -379,13 +404,17 @@ module hreg_peak_fit #(
       meas_dx16   <= '0;
       meas_dy16   <= '0;
       meas_conf   <= '0;
+      meas_flat_h <= 1'b0;
+      meas_flat_v <= 1'b0;
     end else begin
       meas_strobe <= stage_valid[6];
       if (stage_valid[6]) begin
         meas_edge <= result_carry.edge_hit;
         meas_dx16 <= dx16;
         meas_dy16 <= dy16;
-        meas_conf <= result_carry.edge_hit ? 8'd0 : result_carry.conf;
+        meas_conf <= (result_carry.edge_hit || result_carry.flat_h) ? 8'd0 : result_carry.conf;
+        meas_flat_h <= result_carry.flat_h;
+        meas_flat_v <= result_carry.flat_v;
       end
     end
   end

@@ -19,6 +19,8 @@ module hreg_tracker (
   input  logic signed [8:0]  meas_dx16,
   input  logic signed [5:0]  meas_dy16,
   input  logic [7:0]         meas_conf,
+  input  logic               meas_flat_h,
+  input  logic               meas_flat_v,
 
   // ROW PARAMETERS
   input  logic [7:0]         gain_left,
@@ -404,11 +406,12 @@ module hreg_tracker (
   // MEASUREMENT FLAGS
   logic       sample_resident;
   logic       sample_valid;
+  logic [1:0] sample_measured;    // per axis, index 1 is y
   logic [7:0] sample_conf;
   logic       sample_low;
   logic [2:0] sample_low_count;
   logic       m_resident;
-  logic       m_valid;
+  logic [1:0] m_measured;
   logic [7:0] m_conf;
   logic       m_low;
   logic [2:0] m_low_count;
@@ -416,13 +419,14 @@ module hreg_tracker (
 
   assign sample_resident = resident[a_segment[1:0]];
   assign sample_valid = sample_resident && !meas_edge;
+  assign sample_measured = {sample_valid && !meas_flat_v, sample_valid && !meas_flat_h};
   assign sample_conf = sample_valid ? meas_conf : 8'd0;
-  assign sample_low = !sample_valid || sample_conf < threshold;
+  assign sample_low = !sample_valid || sample_conf < threshold || meas_flat_v;
   assign sample_low_count = !sample_low ? 3'd0 : (a_low_count == 3'd7) ? 3'd7 : a_low_count + 3'd1;
 
   always_ff @(posedge step_clk[STEP_RECIP]) begin
     m_resident <= sample_resident;
-    m_valid <= sample_valid;
+    m_measured <= sample_measured;
     m_conf <= sample_conf;
     m_low <= sample_low;
     m_low_count <= sample_low_count;
@@ -560,7 +564,8 @@ module hreg_tracker (
   logic signed [13:0] innovation;
 
   assign rounded_gain = 16'((gain_result[23:0] + 24'd128) >> 8);
-  assign kalman_gain = !m_valid ? 9'd0 : (rounded_gain > 16'd256) ? 9'd256 : rounded_gain[8:0];
+  assign kalman_gain = !m_measured[step[STEP_GAIN] ? 1 : 0] ? 9'd0
+                     : (rounded_gain > 16'd256) ? 9'd256 : rounded_gain[8:0];
   assign next_prior = saturate_position(24'($signed(blend_result[21:8])));
   assign innovation = 14'(step[STEP_GAIN] ? measured[1] : measured[0]) - 14'(next_prior);
 

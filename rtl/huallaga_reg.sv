@@ -324,6 +324,8 @@ module huallaga_reg #(
   logic signed [8:0] meas_dx16;
   logic signed [5:0] meas_dy16;
   logic [7:0]        meas_conf;
+  logic              meas_flat_h;
+  logic              meas_flat_v;
 
   hreg_sad_array #(.W(W)) u_sad_array (
     .clk        (clk),
@@ -351,7 +353,9 @@ module huallaga_reg #(
     .meas_edge   (meas_edge),
     .meas_dx16   (meas_dx16),
     .meas_dy16   (meas_dy16),
-    .meas_conf   (meas_conf)
+    .meas_conf   (meas_conf),
+    .meas_flat_h (meas_flat_h),
+    .meas_flat_v (meas_flat_v)
   );
 
   // TRACKER AND FIELD STORE
@@ -389,6 +393,8 @@ module huallaga_reg #(
     .meas_dx16           (meas_dx16),
     .meas_dy16           (meas_dy16),
     .meas_conf           (meas_conf),
+    .meas_flat_h         (meas_flat_h),
+    .meas_flat_v         (meas_flat_v),
     .gain_left           (gain_left),
     .gain_drift          (gain_drift),
     .proc_noise_x        (proc_noise_x),
