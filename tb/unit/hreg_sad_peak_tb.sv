@@ -32,6 +32,8 @@ module hreg_sad_peak_tb;
   logic signed [8:0] meas_dx16;
   logic signed [5:0] meas_dy16;
   logic [7:0]        meas_conf;
+  logic              meas_flat_h;
+  logic              meas_flat_v;
 
   hreg_sad_array #(.W(W)) u_sad_array (
     .clk        (clk),
@@ -59,7 +61,9 @@ module hreg_sad_peak_tb;
     .meas_edge   (meas_edge),
     .meas_dx16   (meas_dx16),
     .meas_dy16   (meas_dy16),
-    .meas_conf   (meas_conf)
+    .meas_conf   (meas_conf),
+    .meas_flat_h (meas_flat_h),
+    .meas_flat_v (meas_flat_v)
   );
 
   // STIMULUS STORE
@@ -74,6 +78,8 @@ module hreg_sad_peak_tb;
   int expected_dx16 [SEGMENTS];
   int expected_dy16 [SEGMENTS];
   int expected_conf [SEGMENTS];
+  bit expected_flat_h [SEGMENTS];
+  bit expected_flat_v [SEGMENTS];
 
   // COVERAGE
   int cover_tie;
@@ -90,6 +96,9 @@ module hreg_sad_peak_tb;
   int cover_fx_full;
   int cover_conf_full;
   int cover_conf_partial;
+  int cover_flat_h;
+  int cover_flat_v;
+  int cover_flat_both;
   int cover_alignment [8];
 
   // MEASUREMENT MODEL
@@ -172,9 +181,18 @@ module hreg_sad_peak_tb;
       fy = sign_of(a_v - c_v) * ((quotient_v < 16) ? quotient_v : 16);
     end
 
+    // An axis without structure: the row stays at the best sum right of the
+    // winner, or the top and bottom rows both reach it
+    expected_flat_h[segment] = 1'b1;
+    for (int column = win_column + 1; column < W; column++) begin
+      if (sad[win_row][column] != best) expected_flat_h[segment] = 1'b0;
+    end
+    expected_flat_v[segment] = a_v == best && c_v == best;
+
     expected_dx16[segment] = 16 * wx + fx;
     expected_dy16[segment] = fy;
-    expected_conf[segment] = expected_edge[segment] ? 0 : ((den_h >> 2) > 255 ? 255 : (den_h >> 2));
+    expected_conf[segment] = (expected_edge[segment] || expected_flat_h[segment]) ? 0
+                           : ((den_h >> 2) > 255 ? 255 : (den_h >> 2));
 
     cover_tie            += (ties > 1) ? 1 : 0;
     cover_edge_left      += (wx == -H) ? 1 : 0;
@@ -190,6 +208,9 @@ module hreg_sad_peak_tb;
     cover_fx_full        += (fx == 8 || fx == -8) ? 1 : 0;
     cover_conf_full      += (expected_conf[segment] == 255) ? 1 : 0;
     cover_conf_partial   += (expected_conf[segment] > 0 && expected_conf[segment] < 255) ? 1 : 0;
+    cover_flat_h         += (!expected_edge[segment] && expected_flat_h[segment]) ? 1 : 0;
+    cover_flat_v         += (!expected_edge[segment] && expected_flat_v[segment]) ? 1 : 0;
+    cover_flat_both      += (!expected_edge[segment] && expected_flat_h[segment] && expected_flat_v[segment]) ? 1 : 0;
     cover_alignment[alignment[segment]] += 1;
   endtask
 
@@ -305,6 +326,26 @@ module hreg_sad_peak_tb;
     for (int u = 0; u < rest; u++) window_pixel[segment][1][alignment[segment] + u] = 8'(level + 1);
   endtask
 
+  // A flat margin at the image's left edge, with zero words left of it, and
+  // rows that repeat each other, as on lines running down the web
+  task automatic make_margin(input int segment);
+    int level;
+    int edge_pixel;
+    level = $urandom_range(20, 255);
+    edge_pixel = alignment[segment] + $urandom_range(1, W - 2);
+    for (int u = 0; u < 32; u++) scan_pixel[segment][u] = 8'(level);
+    for (int pixel = 0; pixel < 64; pixel++) begin
+      window_pixel[segment][1][pixel] = (pixel < edge_pixel) ? 8'd0 : 8'(level);
+    end
+    if ($urandom_range(0, 1) == 1) begin
+      for (int pixel = edge_pixel; pixel < 64; pixel++) window_pixel[segment][1][pixel] = 8'($urandom);
+      for (int u = 0; u < 32; u++) scan_pixel[segment][u] = window_pixel[segment][1][edge_pixel + u];
+    end
+    for (int row = 0; row < 3; row += 2) begin
+      for (int pixel = 0; pixel < 64; pixel++) window_pixel[segment][row][pixel] = window_pixel[segment][1][pixel];
+    end
+  endtask
+
   task automatic make_random(input int segment);
     for (int u = 0; u < 32; u++) scan_pixel[segment][u] = 8'($urandom);
     for (int row = 0; row < 3; row++) begin
@@ -383,6 +424,8 @@ module hreg_sad_peak_tb;
   logic signed [8:0] held_dx16;
   logic signed [5:0] held_dy16;
   logic [7:0]        held_conf;
+  logic              held_flat_h;
+  logic              held_flat_v;
 
   always @(posedge clk) begin
     check_outputs();
@@ -423,15 +466,17 @@ module hreg_sad_peak_tb;
     if (due_meas) begin
       segment = 64 * row + (offset - 25) / 8;
       if (meas_edge !== expected_edge[segment] || int'(meas_dx16) != expected_dx16[segment]
-          || int'(meas_dy16) != expected_dy16[segment] || int'(meas_conf) != expected_conf[segment]) begin
-        $display("ERROR segment %0d: edge %b dx16 %0d dy16 %0d conf %0d, expected %b %0d %0d %0d", segment,
-                 meas_edge, meas_dx16, meas_dy16, meas_conf, expected_edge[segment], expected_dx16[segment],
-                 expected_dy16[segment], expected_conf[segment]);
+          || int'(meas_dy16) != expected_dy16[segment] || int'(meas_conf) != expected_conf[segment]
+          || meas_flat_h !== expected_flat_h[segment] || meas_flat_v !== expected_flat_v[segment]) begin
+        $display("ERROR segment %0d: edge %b dx16 %0d dy16 %0d conf %0d flat %b%b, expected %b %0d %0d %0d %b%b",
+                 segment, meas_edge, meas_dx16, meas_dy16, meas_conf, meas_flat_h, meas_flat_v,
+                 expected_edge[segment], expected_dx16[segment], expected_dy16[segment], expected_conf[segment],
+                 expected_flat_h[segment], expected_flat_v[segment]);
         failed++;
       end
       checked++;
     end else if (held_edge !== meas_edge || held_dx16 !== meas_dx16 || held_dy16 !== meas_dy16
-                 || held_conf !== meas_conf) begin
+                 || held_conf !== meas_conf || held_flat_h !== meas_flat_h || held_flat_v !== meas_flat_v) begin
       $display("ERROR cycle %0d: measurement changed without a strobe", cycle);
       failed++;
     end
@@ -439,6 +484,8 @@ module hreg_sad_peak_tb;
     held_dx16 = meas_dx16;
     held_dy16 = meas_dy16;
     held_conf = meas_conf;
+    held_flat_h = meas_flat_h;
+    held_flat_v = meas_flat_v;
   endtask
 
   // SEQUENCE
@@ -458,6 +505,7 @@ module hreg_sad_peak_tb;
       else if (mode < 75) make_zero_window(segment);
       else if (mode < 80) make_extreme(segment);
       else if (mode < 83) make_steep(segment);
+      else if (mode < 90) make_margin(segment);
       else                make_random(segment);
       model_segment(segment);
     end
@@ -480,6 +528,8 @@ module hreg_sad_peak_tb;
              cover_den_v_zero, cover_den_v_negative, cover_fy_clamped, cover_fy_inside, cover_fy_overflow);
     $display("coverage: fx negative %0d, positive %0d, full %0d, conf 255 %0d, conf partial %0d",
              cover_fx_negative, cover_fx_positive, cover_fx_full, cover_conf_full, cover_conf_partial);
+    $display("coverage: no horizontal measurement %0d, no vertical %0d, neither %0d", cover_flat_h, cover_flat_v,
+             cover_flat_both);
 
     if (checked != SEGMENTS || sad_checked != SEGMENTS) begin
       $display("ERROR: %0d of %0d segments measured", checked, SEGMENTS);
@@ -488,7 +538,8 @@ module hreg_sad_peak_tb;
     if (cover_tie == 0 || cover_edge_left == 0 || cover_edge_right == 0 || cover_row[0] == 0 || cover_row[2] == 0
         || cover_den_v_zero == 0 || cover_den_v_negative == 0 || cover_fy_clamped == 0 || cover_fy_inside == 0
         || cover_fy_overflow == 0
-        || cover_fx_negative == 0 || cover_fx_positive == 0 || cover_conf_full == 0 || cover_conf_partial == 0) begin
+        || cover_fx_negative == 0 || cover_fx_positive == 0 || cover_conf_full == 0 || cover_conf_partial == 0
+        || cover_flat_h == 0 || cover_flat_v == 0 || cover_flat_both == 0) begin
       $display("ERROR: a coverage bin is empty");
       failed++;
     end

@@ -20,6 +20,8 @@ module hreg_tracker_tb;
   logic signed [8:0]  meas_dx16 = '0;
   logic signed [5:0]  meas_dy16 = '0;
   logic [7:0]         meas_conf = '0;
+  logic               meas_flat_h = 1'b0;
+  logic               meas_flat_v = 1'b0;
   logic [7:0]         gain_left = '0;
   logic [7:0]         gain_drift = '0;
   logic [6:0]         proc_noise_x = '0;
@@ -83,6 +85,8 @@ module hreg_tracker_tb;
     .meas_dx16           (meas_dx16),
     .meas_dy16           (meas_dy16),
     .meas_conf           (meas_conf),
+    .meas_flat_h         (meas_flat_h),
+    .meas_flat_v         (meas_flat_v),
     .gain_left           (gain_left),
     .gain_drift          (gain_drift),
     .proc_noise_x        (proc_noise_x),
@@ -163,6 +167,8 @@ module hreg_tracker_tb;
   int signed meas_x [64];
   int signed meas_y [64];
   int        meas_confidence [64];
+  int        meas_flat_h_bit [64];
+  int        meas_flat_v_bit [64];
 
   int        injection_segment [4];
   longint    injection_mask [4];
@@ -296,11 +302,15 @@ module hreg_tracker_tb;
       meas_dx16 = 9'(meas_x[segment]);
       meas_dy16 = 6'(meas_y[segment]);
       meas_conf = 8'(meas_confidence[segment]);
+      meas_flat_h = meas_flat_h_bit[segment] != 0;
+      meas_flat_v = meas_flat_v_bit[segment] != 0;
     end else begin
       meas_edge = $urandom;
       meas_dx16 = $urandom;
       meas_dy16 = $urandom;
       meas_conf = $urandom;
+      meas_flat_h = $urandom;
+      meas_flat_v = $urandom;
     end
     beat_valid = row_cycle >= 0 && row_cycle < 512;
     beat_first = row_cycle == 0;
@@ -383,8 +393,9 @@ module hreg_tracker_tb;
         injection_mask[i] = {32'(values[8]), 32'(values[9])};
       end
       for (int segment = 0; segment < 64; segment++) begin
-        code = $fscanf(stimulus_file, "%s %d %d %d %d %d", tag, meas_resident[segment], meas_edge_bit[segment],
-                       meas_x[segment], meas_y[segment], meas_confidence[segment]);
+        code = $fscanf(stimulus_file, "%s %d %d %d %d %d %d %d", tag, meas_resident[segment], meas_edge_bit[segment],
+                       meas_x[segment], meas_y[segment], meas_confidence[segment], meas_flat_h_bit[segment],
+                       meas_flat_v_bit[segment]);
       end
 
       // The row's parameters go in during the previous row's tail, so the

@@ -81,10 +81,10 @@ def update_row(above, measurements, params, init, k):
     flags = []
     for segment in range(64):
         a = above[segment]
-        resident, edge, offsets, conf_raw = measurements[segment]
+        resident, edge, offsets, conf_raw, flat = measurements[segment]
         valid = resident and not edge
         conf = conf_raw if valid else 0
-        low = (not valid) or conf < params["threshold"]
+        low = (not valid) or conf < params["threshold"] or flat["y"]
         low_count = min(7, a["low_count"] + 1) if low else 0
         recentre = (not resident) or (params["recentre"] != 0 and low_count >= params["recentre"])
         state = {}
@@ -101,7 +101,7 @@ def update_row(above, measurements, params, init, k):
                 g = params["gain_left"]
                 prior = sat(pred + ((g * (left["pos_" + axis] - pred)) >> 8), 12)
                 prior_v = pv + ((g * (left["var_" + axis] - pv)) >> 8)
-            if valid:
+            if valid and not flat[axis]:
                 noise = params["meas_" + axis][conf >> 6]
                 s = min(255, prior_v + noise)
                 COVERAGE["s_clamped"] += prior_v + noise > 255
@@ -175,7 +175,8 @@ def random_measurements(rng, quality):
         offsets = {"x": rng.randint(-72, 72), "y": rng.randint(-16, 16)}
         if quality == "saturate":
             offsets = {"x": rng.choice([-72, 72]), "y": rng.choice([-16, 16])}
-        rows.append((resident, edge, offsets, conf))
+        flat = {"x": rng.random() < 0.08, "y": rng.random() < 0.1}
+        rows.append((resident, edge, offsets, conf, flat))
     return rows
 
 
@@ -258,8 +259,9 @@ def main():
             stimulus.append(" ".join(str(v) for v in line))
             for segment, mask in row_injections:
                 stimulus.append("I %d %d %d" % (segment, mask >> 32, mask & 0xFFFFFFFF))
-            for resident, edge, offsets, conf in measurements:
-                stimulus.append("S %d %d %d %d %d" % (int(resident), int(edge), offsets["x"], offsets["y"], conf))
+            for resident, edge, offsets, conf, flat in measurements:
+                stimulus.append("S %d %d %d %d %d %d %d" % (int(resident), int(edge), offsets["x"], offsets["y"], conf,
+                                                         int(flat["x"]), int(flat["y"])))
             for segment in range(64):
                 a = above[segment]
                 recentre, low, not_resident, conf = flags[segment]
