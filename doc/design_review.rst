@@ -155,7 +155,7 @@ it. Bench runs are named by their ``+case=`` argument.
        (9e11291).
    * - 16
      - The requirements give about 31,000 placed cells. W = 7, the smallest
-       accepted width, synthesizes 58,922 logic cells flat (9b82e79), and
+       accepted width, synthesizes 58,913 logic cells flat (20fb7ec), and
        the final netlist of release 1.0 holds 90,957 instances.
      - serious
      - Not met. The window store and the SAD array keep three window rows a

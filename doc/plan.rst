@@ -471,7 +471,7 @@ Size
 
 The requirements give about 31,000 placed cells. The block misses that
 figure by about three times at W = 7, the smallest width they accept: the
-flow synthesizes 58,922 logic cells (9b82e79), and the final netlist of
+flow synthesizes 58,913 logic cells (20fb7ec), and the final netlist of
 release 1.0 holds 90,957 instances. The size follows from the architecture.
 Every segment keeps its three window rows in flip-flops and computes all
 3 x W SADs in one pass, so the window store and the SAD array alone come to
@@ -600,7 +600,7 @@ had the earlier row select, came to 58,829 logic cells and 14,030 flip-flops.
 
 The limits carry the requirements' 31,000 cells. The size check of sign-off
 allows 1.5 times that, 46,500 cells without buffers and ties, so it fails on
-the flow's 58,922. The miss stands in ``signoff/pending`` for both levels,
+the flow's 58,913 (20fb7ec). The miss stands in ``signoff/pending`` for both levels,
 and the block is not signed off while it does.
 
 Placement adds a tie cell for every constant pin and a buffer at every port.

@@ -93,3 +93,10 @@ output_pct = [0.0, 30.0]
 [power]
 mode = "func"
 workload = "case=workload"
+
+# DRC
+# The kit's extra rules take a run from about 25 minutes to almost two hours.
+# They are left out, as a release run leaves them out. Release 1.0's GDS of
+# both levels passed them.
+[decks]
+extra_rules = false

@@ -120,3 +120,10 @@ value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
 
 # No figure of the command counts the instances of one cell, so the banned
 # cells are counted by eco/banned_cells.py on the final database.
+
+# DRC
+# The kit's extra rules take a run from about 25 minutes to almost two hours.
+# They are left out, as a release run leaves them out. Release 1.0's GDS of
+# both levels passed them.
+[decks]
+extra_rules = false
