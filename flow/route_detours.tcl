@@ -35,7 +35,10 @@ for {set round 1} {$round <= 3} {incr round} {
   utl::info FLW 1051 "Detour round $round: [dict size $moves] cells moved."
 }
 
+# The stage sets the flow's dont-use cells only after this hook, and hold repair
+# would take the delay gates that the kit update bans.
 if {$moved} {
+  set_dont_use $::env(DONT_USE_CELLS)
   repair_design_helper
   estimate_parasitics -placement
   repair_timing_helper
