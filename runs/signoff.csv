@@ -1,19 +1,19 @@
 name,figure,value
 huallaga_reg,bench_latency_cycles,44
 huallaga_reg,bench_row_cycles,544
-huallaga_reg,cell_area_um2,1.71207e+06
+huallaga_reg,cell_area_um2,1.71246e+06
 huallaga_reg,core_area_um2,4.09926e+06
 huallaga_reg,die_area_um2,4.18786e+06
-huallaga_reg,excepted_endpoints,2724
+huallaga_reg,excepted_endpoints,2726
 huallaga_reg,exceptions,11
-huallaga_reg,hold_slack_ns,0.049282
+huallaga_reg,hold_slack_ns,0.050109
 huallaga_reg,max_delays_ns,67.407
 huallaga_reg,period_ns,7.407
-huallaga_reg,power_mw,137.993
-huallaga_reg,setup_slack_ns,0.019639
-huallaga_reg,synth_cells,114314
-huallaga_reg,timed_endpoints,75454
-huallaga_reg,wire_length_um,5.82011e+06
+huallaga_reg,power_mw,138.451
+huallaga_reg,setup_slack_ns,0.202172
+huallaga_reg,synth_cells,114255
+huallaga_reg,timed_endpoints,75481
+huallaga_reg,wire_length_um,5.82512e+06
 huallaga_reg_eco,bench_latency_cycles,44
 huallaga_reg_eco,bench_row_cycles,544
 huallaga_reg_eco,cell_area_um2,1.75487e+06
