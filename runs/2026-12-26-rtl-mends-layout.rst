@@ -173,8 +173,11 @@ not judge banned cells, so it passed.
 
 96ef468 sets the dont-use cells in the hook before its repair. The main
 level must be built again from global route at that commit, signed off,
-and the kit-update ECO made on it. Global route of 96ef468 was started from
-this build's tree stage (same inputs) at 19:42 and did not finish before
+and the kit-update ECO made on it. Global route of 96ef468 was run from
+this build's tree stage (the same inputs) at 19:42. It moved the same 11
+cells, and its database holds no delay gate. Its repair left the worst setup
+at +0.016 ns (one endpoint inside the 0.05 ns margin), with a ``clk``
+arrival spread of 0.159 ns. Detailed routing of it was still running when
 this record was written.
 
 Not run
