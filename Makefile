@@ -327,14 +327,14 @@ handoff:
 	$(MAKE) --no-print-directory model-arcs
 
 # The worst arcs of the three models, as doc/integration.rst tabulates them, at
-# the 23.4 fF output load of the models' index. A load that no index holds must
+# the 23.4 fF output load of the models' index. A load beyond the index must
 # be refused.
 model-arcs:
 	python3 scripts/model_arcs.py --views $(HANDOFF_OUT) > $(HANDOFF_OUT)/model_arcs.rst
 	cat $(HANDOFF_OUT)/model_arcs.rst
 	mkdir -p $(HANDOFF_OUT)/bad
-	! python3 scripts/model_arcs.py --views $(HANDOFF_OUT) --load 0.02 > /dev/null 2> $(HANDOFF_OUT)/bad/model_arcs.log
-	grep 'has no index point at 0.02 pF' $(HANDOFF_OUT)/bad/model_arcs.log
+	! python3 scripts/model_arcs.py --views $(HANDOFF_OUT) --load 1.0 > /dev/null 2> $(HANDOFF_OUT)/bad/model_arcs.log
+	grep 'the load 1 pF lies outside the index' $(HANDOFF_OUT)/bad/model_arcs.log
 
 # The layout check must reject an abstract that lost a pin.
 handoff-check:

@@ -176,7 +176,10 @@ about a nanosecond or more, and some setup times are below zero.
      - 0.578
 
 ``make model-arcs`` (run by ``make handoff``) writes these rows with
-``scripts/model_arcs.py`` into ``build/handoff/LEVEL/model_arcs.rst``. On
+``scripts/model_arcs.py`` into ``build/handoff/LEVEL/model_arcs.rst``. A
+port whose driver is stronger can get an output-load index without the
+23.4 fF point; such a table is read by linear interpolation between the two
+points around it, and the script names those ports. On
 the ECO level, with 8% heavier wires and the swapped cells, the clock
 insertion and the ``clk`` clock-to-output arcs are 2.2 to 3.5% longer (up to
 0.132 ns, ``ref_ready`` at the slow corner), the ``reg_clk`` ones 0.5 to

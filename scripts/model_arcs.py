@@ -6,9 +6,12 @@ Reads the Liberty models that make handoff writes (one file per corner) and
 prints, for each group of ports, the worst setup and hold constraint or the
 worst clock-to-output delay at the output load given, and the clock tree's
 insertion range. Output delays are read at the load of the tables' index
-that equals the load given; a model without that index point is an error,
-as is a group with no arc, so that a changed model cannot print a short
-table.
+that equals the load given. Where a table's index lacks that point (the
+model writer scales the index of a port with a stronger driver), the value
+is interpolated linearly between the two index points around the load, and
+the tables so read are named on standard error. A load outside a table's
+index is an error, as is a group with no arc, so that a changed model cannot
+print a short table.
 
     python3 scripts/model_arcs.py --views build/handoff/huallaga_reg
 """
@@ -16,6 +19,9 @@ import argparse
 import fnmatch
 import re
 import sys
+
+# Tables read between index points: (pin, table, lower point, upper point)
+INTERPOLATED = []
 
 CORNERS = [("slow", "slow_1p08V_125C"), ("typical", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C")]
 
@@ -56,7 +62,7 @@ def numbers(string):
     return [float(value) for value in re.findall(r"[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?", string)]
 
 
-def table_value(body, table, load):
+def table_value(body, table, load, pin):
     """The value of a scalar table, or of a one-index table at the load given."""
     for _, inner in groups(body, table):
         values = re.search(r"values\s*\(([^)]*)\)", inner)
@@ -69,10 +75,18 @@ def table_value(body, table, load):
                 raise ValueError("%s: %d values and no index" % (table, len(data)))
             return data[0]
         points = numbers(index.group(1))
+        if len(points) != len(data):
+            raise ValueError("%s: %d index points and %d values" % (table, len(points), len(data)))
         matches = [i for i, point in enumerate(points) if abs(point - load) < 1e-9]
-        if not matches or len(points) != len(data):
-            raise ValueError("%s has no index point at %g pF" % (table, load))
-        return data[matches[0]]
+        if matches:
+            return data[matches[0]]
+        for i in range(len(points) - 1):
+            if points[i] < load < points[i + 1]:
+                INTERPOLATED.append((pin, table, points[i], points[i + 1]))
+                share = (load - points[i]) / (points[i + 1] - points[i])
+                return data[i] + share * (data[i + 1] - data[i])
+        raise ValueError("%s: the load %g pF lies outside the index %g to %g pF"
+                         % (table, load, points[0], points[-1]))
     return None
 
 
@@ -87,7 +101,7 @@ def read_model(path, load):
             related = re.search(r"related_pin\s*:\s*\"?(\w+)\"?", timing)
             values = {}
             for table in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
-                value = table_value(timing, table, load)
+                value = table_value(timing, table, load, name)
                 if value is not None:
                     values[table] = value
             arcs.append((related.group(1) if related else None, kind.group(1) if kind else None, values))
@@ -143,6 +157,13 @@ def main():
         except (OSError, ValueError, AttributeError) as error:
             print("model arcs: FAIL: %s: %s" % (path, error), file=sys.stderr)
             return 1
+        pins = sorted({pin for pin, _, _, _ in INTERPOLATED})
+        if pins:
+            print("model arcs: %s: %d tables of %s read between index points %s pF"
+                  % (corner, len(INTERPOLATED), ", ".join(pins),
+                     ", ".join(sorted({"%g and %g" % (low, high) for _, _, low, high in INTERPOLATED}))),
+                  file=sys.stderr)
+        INTERPOLATED.clear()
     print("   * - Arc")
     for label, _ in CORNERS:
         print("     - %s" % label)
