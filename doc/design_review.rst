@@ -156,7 +156,7 @@ it. Bench runs are named by their ``+case=`` argument.
    * - 16
      - The requirements give about 31,000 placed cells. W = 7, the smallest
        accepted width, synthesizes 58,913 logic cells flat (20fb7ec), and
-       its layout of 92ed687 places 92,456 cells.
+       its layout of 96ef468 places 92,531 cells.
      - serious
      - Not met. The window store and the SAD array keep three window rows a
        segment in flip-flops and compute all 3 x W SADs in one pass, which

@@ -471,8 +471,8 @@ Size
 
 The requirements give about 31,000 placed cells. The block misses that
 figure by about three times at W = 7, the smallest width they accept: the
-flow synthesizes 58,913 logic cells (20fb7ec), and its layout of 92ed687
-places 92,456 cells. The size follows from the architecture.
+flow synthesizes 58,913 logic cells (20fb7ec), and its layout of 96ef468
+places 92,531 cells. The size follows from the architecture.
 Every segment keeps its three window rows in flip-flops and computes all
 3 x W SADs in one pass, so the window store and the SAD array alone come to
 28,338 cells and 9,695 flip-flops in the table below. Scan, tie cells and
