@@ -253,3 +253,55 @@ broken input is now a load of 1 pF. With that it printed:
 Pictures: ``runs/2026-12-27-main-96ef468-routed.png`` (``make
 layout-image``) and ``runs/2026-12-27-main-96ef468-clock-tree.png`` (``make
 clock-picture``).
+
+After the change (399f047), ``make model-arcs LEVEL=huallaga_reg`` passed,
+and rejected the load of 1 pF. The views themselves were not written again.
+
+Hand-off views of the ECO level
+-------------------------------
+
+``make handoff LEVEL=huallaga_reg_eco`` at 399f047, 01:07 to 01:14, with
+the ECO sign-off run's parasitics, passed as a whole: the layout check (301
+LEF pins, die and GDS box), the flat-against-model check at the typical
+corner (277 ports, largest difference 2.3 ps), the rejected LEF without
+``cam_valid``, and ``make model-arcs`` with the rejected load of 1 pF. The
+same two ports were read between index points.
+
+.. list-table:: Worst arcs of the ECO level's models, layout of 96ef468 (ns, outputs at 23.4 fF)
+   :header-rows: 1
+
+   * - Arc
+     - slow
+     - typical
+     - fast
+   * - ``clk`` insertion, min to max
+     - 1.729 to 2.606
+     - 1.118 to 1.685
+     - 0.777 to 1.168
+   * - ``cam_*`` setup / hold
+     - 0.428 / 2.006
+     - 0.245 / 1.260
+     - 0.116 / 0.875
+   * - ``ref_*`` setup / hold
+     - 0.026 / 1.896
+     - -0.010 / 1.231
+     - -0.049 / 0.871
+   * - ``reg_*`` setup / hold (``reg_clk``)
+     - -0.168 / 0.409
+     - -0.127 / 0.271
+     - -0.107 / 0.193
+   * - ``align_*``, ``segment_*`` clock-to-output
+     - 3.740
+     - 2.344
+     - 1.567
+   * - ``ref_ready`` clock-to-output
+     - 4.879
+     - 3.059
+     - 2.038
+   * - ``reg_ack``, ``reg_rdata`` clock-to-output (``reg_clk``)
+     - 1.380
+     - 0.867
+     - 0.586
+
+``doc/integration.rst`` still gives release 1.0's views, since this layout
+is not a release.
