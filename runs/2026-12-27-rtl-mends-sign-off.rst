@@ -305,3 +305,20 @@ same two ports were read between index points.
 
 ``doc/integration.rst`` still gives release 1.0's views, since this layout
 is not a release.
+
+The kit's extra DRC rules on the main level's GDS
+-------------------------------------------------
+
+``signoff run --only drc -j 12`` from 01:09, with a working copy of the
+main level's configuration that sets ``[decks] extra_rules = true`` (not
+committed), into its own output folder. At 02:53 the run had not ended, and
+it was stopped there, so it gave no verdict. Its parts that had ended:
+
+- the kit's main rules (front end, back end, wells), as in the sign-off run;
+- the extra rules LU.a, LU.d and LU.d1, and the metal rules M1.c to M5.d
+  with their .c1 variants: ``Number of DRC errors for maximum rule set: 0``
+  in each part's log.
+
+Not finished, so not checked: LU.c and LU.c1, and the part with the other
+181 extra rules (NW, pSD, CntB, Seal and the rest). The ECO level's GDS was
+not run with the extra rules.
