@@ -104,7 +104,7 @@ class Case:
         self.truth = {}                  # processed-row start -> shift function
         self.base_reached = None         # lowest stripe base that the run must reach
         self.timed_run_start = False     # a first row comes in the cycle after its run start
-        self.structureless = None        # (first row start, segments that alone may be flagged)
+        self.structureless = []          # (first and last row start, segments that alone may be flagged)
 
     # camera
     def row(self, start, pixels, sof=False, invalid=(), extra_sol=(), truth=None, length=hm.ROW_BEATS):
@@ -213,12 +213,14 @@ def evaluate(case):
         highest = max((base for _, base in nominal.base_history), default=0)
         if highest < case.base_reached:
             raise CaseError(f"{case.name}: base reaches only {highest}, the case needs {case.base_reached}")
-    if case.structureless is not None:
-        first, segments = case.structureless
+    # A segment whose window's top row lies above the image has no vertical
+    # measurement and may be flagged as well.
+    for first, last, segments in case.structureless:
         for record in nominal.rows:
             flagged = {segment for segment, entry in enumerate(record.segments)
-                       if entry.low or entry.recentred or not entry.resident}
-            if record.start >= first and not flagged <= segments:
+                       if (entry.low or entry.recentred or not entry.resident)
+                       and record.run_row + entry.v - 1 >= 0}
+            if first <= record.start <= last and not flagged <= segments:
                 raise CaseError(f"{case.name}: row {record.run_row} flags segments {sorted(flagged - segments)}, "
                                 f"which have structure")
     for index, access in enumerate(stimulus.accesses):
@@ -605,7 +607,7 @@ def case_runs():
     finish(case, last + hm.LATENCY, [
         (hm.REG_ROW_COUNT, 0xFFFFFFFF, 5 | 8 << 16),
         (hm.REG_ROWS_DROPPED, 0xFFFF, 2),
-        (hm.REG_NOT_RESIDENT, 0xFFFF, 22),
+        (hm.REG_NOT_RESIDENT, 0xFFFF, 21),
         (hm.REG_REF_FRAMING, 0xFFFF, 0),
     ])
     return case
@@ -886,7 +888,33 @@ def case_lost_segment():
     first = edge + WRITE_SETTLE + len(untaken) + 700
     starts = [first + ROW_PERIOD * k for k in range(30)]
     last = rows_at(case, image, starts, steady(0.0, 0.0, 0.0, 0.0))
-    case.structureless = (first, {0, 32, 33, 34, 35, 36})
+    case.structureless.append((first, starts[-1], {0, 32, 33, 34, 35, 36}))
+    finish(case, last + hm.LATENCY, [
+        (hm.REG_NOT_RESIDENT, 0xFFFF, None),
+        (hm.REG_RECENTRED, 0xFFFF, None),
+    ])
+
+    # Run 3, again at the registers' reset values, is a static scene seen at
+    # +1.3 pixels and -0.3 rows with a band of vertical lines over pixels 134
+    # to 237, each column a random grey level. Segment 4 holds six textured
+    # pixels beside 26 of the band, too few to measure its vertical shift
+    # confidently. Only segments 4 to 7, which touch the band, may be
+    # flagged; every other segment keeps its track and stays resident.
+    image = texture(1400, 30)
+    lines = random.Random(1401).randbytes(hm.ROW_PIXELS)
+    for line in image:
+        line[134:238] = lines[134:238]
+    untaken = [index for index, edge in enumerate(hm.simulate(case.stimulus(), WIDTH, NOMINAL_DELAY).transfers)
+               if edge < 0]
+    edge = start_run(case, case.end, number=3)
+    for index in untaken:
+        _, sol, sof, data = case.reference[index]
+        case.reference[index] = (edge + WRITE_SETTLE, sol, sof, data)
+    case.image(image, edge + WRITE_SETTLE)
+    first = edge + WRITE_SETTLE + len(untaken) + 700
+    starts = [first + ROW_PERIOD * k for k in range(24)]
+    last = rows_at(case, image, starts, steady(1.3, 0.0, -0.3, 0.0))
+    case.structureless.append((first, starts[-1], {4, 5, 6, 7}))
     finish(case, last + hm.LATENCY, [
         (hm.REG_NOT_RESIDENT, 0xFFFF, None),
         (hm.REG_RECENTRED, 0xFFFF, None),

@@ -185,9 +185,11 @@ class Measurement:
     winner_y: int
     measured_x: bool = False             # the axis carries a measurement
     measured_y: bool = False
+    conf_x: int = 0                      # confidence of each axis
+    conf_y: int = 0
 
 
-def measure(scores, resident, h, v, width):
+def measure(scores, resident, h, v, width, above_image=False):
     half = (width - 1) // 2
     best = None
     best_index = 0
@@ -205,17 +207,22 @@ def measure(scores, resident, h, v, width):
     row = scores[winner_y + 1]
     column = winner_x + half
     fraction_x, denominator_x = horizontal_fraction(row[column - 1], row[column], row[column + 1])
-    fraction_y = vertical_fraction(scores[0][column], scores[1][column], scores[2][column], winner_y)
+    above, centre, below = (scores[dy][column] for dy in range(3))
+    fraction_y = vertical_fraction(above, centre, below, winner_y)
 
     # A sum that does not rise right of the winner, or a column whose top and
     # bottom rows both reach its lowest sum, says nothing about the shift on
-    # that axis.
+    # that axis, and neither does a column whose top row lies above the image.
     best = row[column]
     measured_x = any(score != best for score in row[column + 1:])
-    measured_y = not (scores[0][column] == best and scores[2][column] == best)
-    conf = min(255, denominator_x >> 2) if measured_x else 0
-    return Measurement(True, conf, 16 * (h + winner_x) + fraction_x, 16 * v + fraction_y,
-                       winner_x, winner_y, measured_x, measured_y)
+    measured_y = not (above == best and below == best) and not above_image
+    conf_x = min(255, denominator_x >> 2) if measured_x else 0
+    # The vertical axis is rated by its curvature, or by its slope where that
+    # is larger, on the horizontal curvature's scale; the measurement's
+    # confidence is the lower of the two axes'.
+    conf_y = min(255, max(above + below - 2 * centre, abs(above - below)) >> 2) if measured_y else 0
+    return Measurement(True, min(conf_x, conf_y), 16 * (h + winner_x) + fraction_x, 16 * v + fraction_y,
+                       winner_x, winner_y, measured_x, measured_y, conf_x, conf_y)
 
 
 # TRACKER
@@ -278,7 +285,7 @@ def tracker_step(above, left, measurement, low, params):
     left_y = None if left is None else (left.pos_y, left.var_y)
     pos_x, drift_x, var_x = axis_update(
         above.pos_x, above.drift_x, above.var_x, left_x, measurement.m_x, measurement.measured_x,
-        measurement.conf, params.left_gain, params.drift_gain, params.noise_x, params.table_x,
+        measurement.conf_x, params.left_gain, params.drift_gain, params.noise_x, params.table_x,
         DRIFT_X_BITS)
     pos_y, drift_y, var_y = axis_update(
         above.pos_y, above.drift_y, above.var_y, left_y, measurement.m_y, measurement.measured_y,
@@ -727,7 +734,7 @@ class Block:
 
         scan = work["scan"][SEGMENT_PIXELS * segment:SEGMENT_PIXELS * (segment + 1)]
         scores = sad_table(scan, window, alignment, self.width)
-        measurement = measure(scores, resident, h, v, self.width)
+        measurement = measure(scores, resident, h, v, self.width, centre_row - 1 < 0)
         low = not measurement.valid or measurement.conf < params.threshold or not measurement.measured_y
 
         states = work["states"]

@@ -76,13 +76,45 @@ def test_flat_axes_carry_no_measurement():
     lines = [900, 500, 100, 300, 700, 800, 900]
     measurement = hm.measure([lines, list(lines), list(lines)], True, 0, 0, width)
     assert measurement.measured_x and not measurement.measured_y
-    assert measurement.conf == 150               # (500 + 300 - 200) >> 2
+    assert measurement.conf_x == 150             # (500 + 300 - 200) >> 2
+    assert measurement.conf_y == 0 and measurement.conf == 0
     state = hm.tracker_step(above, None, measurement, True, params)
     assert state.pos_x != 5 and state.pos_y == 3
 
     # two equal minima a row apart give no vertex
     measurement = hm.measure([lines, [v + 50 for v in lines], list(lines)], True, 0, 0, width)
     assert measurement.winner_y == -1 and not measurement.measured_y
+
+
+def test_vertical_confidence_rates_the_vertical_axis():
+    width = 7
+    params = hm.RowParameters.from_registers(hm.RESET_VALUES)
+
+    # lines beside a few textured pixels: the rows differ by a few tens while
+    # the horizontal curvature is in the thousands
+    row = [4000, 2500, 1300, 830, 1700, 2600, 3900]
+    scores = [row, [v + 25 for v in row], [v + 25 for v in row]]
+    measurement = hm.measure(scores, True, 0, 0, width)
+    assert measurement.winner_y == -1 and measurement.measured_y
+    assert measurement.m_y == -16                # no vertex: the winner's row
+    assert measurement.conf_x == 255 and measurement.conf_y == 6   # max(-25, 25) >> 2
+    assert measurement.conf == 6 and measurement.conf < params.threshold
+
+    # a clear vertex: the curvature rates the axis
+    scores = [[v + 400 for v in row], row, [v + 300 for v in row]]
+    measurement = hm.measure(scores, True, 0, 0, width)
+    assert measurement.conf_y == 175             # (400 + 300) >> 2
+
+    # a steady slope with the vertex beyond the window: the slope rates it
+    scores = [row, [v + 400 for v in row], [v + 800 for v in row]]
+    measurement = hm.measure(scores, True, 0, 0, width)
+    assert measurement.m_y == -16 and measurement.conf_y == 200    # 800 >> 2
+
+    # a window whose top row lies above the image measures no vertical shift
+    scores = [[v + 2000 for v in row], row, list(row)]
+    measurement = hm.measure(scores, True, 0, 0, width, above_image=True)
+    assert measurement.measured_x and not measurement.measured_y
+    assert measurement.conf == 0
 
 
 def test_tie_with_structure_is_half_a_step():

@@ -15,7 +15,8 @@ module hreg_peak_fit #(
   output logic              meas_edge,
   output logic signed [8:0] meas_dx16,
   output logic signed [5:0] meas_dy16,
-  output logic [7:0]        meas_conf,
+  output logic [7:0]        meas_conf,       // horizontal axis
+  output logic [7:0]        meas_conf_xy,    // lower of the two axes
   output logic              meas_flat_h,     // no horizontal measurement
   output logic              meas_flat_v      // no vertical measurement
 );
@@ -303,6 +304,7 @@ module hreg_peak_fit #(
     logic signed [3:0] dx;
     logic signed [1:0] dy;
     logic [7:0]        conf;
+    logic [7:0]        conf_v;
     logic              negative_h;
     logic              positive_v;
     logic              overflow_v;
@@ -319,7 +321,14 @@ module hreg_peak_fit #(
   logic [2:0]  divide_quotient_h [2];
   logic [2:0]  divide_quotient_v [2];
 
-  // Bit 4, with the vertical overflow check and the triple divisors beside it
+  // Bit 4, with the vertical overflow check, the confidences and the triple
+  // divisors beside it. The vertical axis is rated by its curvature, or by
+  // its slope where that is larger (a vertex beyond the centre row or no
+  // vertex at all), on the same scale as the horizontal curvature.
+  logic [13:0] strength_v;
+
+  assign strength_v = (fit_positive_v && fit_den_v > {1'b0, fit_magnitude_v}) ? fit_den_v : {1'b0, fit_magnitude_v};
+
   always_ff @(posedge clk) begin
     logic bit_h;
     logic bit_v;
@@ -329,6 +338,7 @@ module hreg_peak_fit #(
     divide_carry[0].dx         <= fit_dx;
     divide_carry[0].dy         <= fit_dy;
     divide_carry[0].conf       <= (fit_den_h[13:10] != '0) ? 8'd255 : fit_den_h[9:2];
+    divide_carry[0].conf_v     <= fit_flat_v ? 8'd0 : (strength_v[13:10] != '0) ? 8'd255 : strength_v[9:2];
     divide_carry[0].negative_h <= fit_negative_h;
     divide_carry[0].positive_v <= fit_positive_v;
     divide_carry[0].overflow_v <= {2'b00, fit_magnitude_v} >= {fit_den_v, 1'b0};
@@ -368,6 +378,7 @@ module hreg_peak_fit #(
   endfunction
 
   carry_t            result_carry;
+  logic [7:0]        conf_h;
   logic [1:0]        digit_h;
   logic [1:0]        digit_v;
   logic signed [8:0] dx16_option [4];
@@ -395,6 +406,7 @@ module hreg_peak_fit #(
 
     dx16 = dx16_option[digit_h];
     dy16 = dy16_option[digit_v];
+    conf_h = (result_carry.edge_hit || result_carry.flat_h) ? 8'd0 : result_carry.conf;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -404,6 +416,7 @@ module hreg_peak_fit #(
       meas_dx16   <= '0;
       meas_dy16   <= '0;
       meas_conf   <= '0;
+      meas_conf_xy <= '0;
       meas_flat_h <= 1'b0;
       meas_flat_v <= 1'b0;
     end else begin
@@ -412,7 +425,8 @@ module hreg_peak_fit #(
         meas_edge <= result_carry.edge_hit;
         meas_dx16 <= dx16;
         meas_dy16 <= dy16;
-        meas_conf <= (result_carry.edge_hit || result_carry.flat_h) ? 8'd0 : result_carry.conf;
+        meas_conf <= conf_h;
+        meas_conf_xy <= (result_carry.conf_v < conf_h) ? result_carry.conf_v : conf_h;
         meas_flat_h <= result_carry.flat_h;
         meas_flat_v <= result_carry.flat_v;
       end

@@ -14,11 +14,13 @@ module hreg_tracker (
   // WINDOW AND MEASUREMENT
   input  logic               seg_meta_valid,
   input  logic               seg_resident,
+  input  logic               seg_top_in_image,
   input  logic               meas_strobe,
   input  logic               meas_edge,
   input  logic signed [8:0]  meas_dx16,
   input  logic signed [5:0]  meas_dy16,
   input  logic [7:0]         meas_conf,
+  input  logic [7:0]         meas_conf_xy,
   input  logic               meas_flat_h,
   input  logic               meas_flat_v,
 
@@ -311,10 +313,12 @@ module hreg_tracker (
 
   // RESIDENCY
   logic [3:0] resident;
+  logic [3:0] top_in_image;
 
   always_ff @(posedge clk) begin
     if (seg_meta_valid) begin
       resident[row_cycle[4:3]] <= seg_resident;
+      top_in_image[row_cycle[4:3]] <= seg_top_in_image;
     end
   end
 
@@ -416,9 +420,12 @@ module hreg_tracker (
 
   assign sample_resident = resident[a_segment[1:0]];
   assign sample_valid = sample_resident && !meas_edge;
-  assign sample_measured = {sample_valid && !meas_flat_v, sample_valid && !meas_flat_h};
-  assign sample_conf = sample_valid ? meas_conf : 8'd0;
-  assign sample_low = !sample_valid || sample_conf < threshold || meas_flat_v;
+  // A window whose top row lies above the image gives no vertical
+  // measurement, and the segment's confidence is then 0.
+  assign sample_measured = {sample_valid && !meas_flat_v && top_in_image[a_segment[1:0]],
+                            sample_valid && !meas_flat_h};
+  assign sample_conf = sample_measured[1] ? meas_conf_xy : 8'd0;
+  assign sample_low = !sample_measured[1] || sample_conf < threshold;
   assign sample_low_count = !sample_low ? 3'd0 : (a_low_count == 3'd7) ? 3'd7 : a_low_count + 3'd1;
 
   always_ff @(posedge step_clk[STEP_RECIP]) begin
@@ -536,7 +543,9 @@ module hreg_tracker (
   logic [8:0] noise_sum;
   logic [7:0] innovation_var;
 
-  assign noise = measurement_noise[step[STEP_RECIP] ? 1 : 0][8 * meas_conf[7:6] +: 8];
+  // An axis without a measurement takes no gain, so the entries need no gating.
+  assign noise = step[STEP_RECIP] ? measurement_noise[1][8 * meas_conf_xy[7:6] +: 8]
+                                  : measurement_noise[0][8 * meas_conf[7:6] +: 8];
   assign noise_sum = blend_result[14:8] + noise;
 
   always_comb begin

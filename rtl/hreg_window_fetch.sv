@@ -26,6 +26,7 @@ module hreg_window_fetch #(
   // SEGMENT METADATA
   output logic               seg_meta_valid,
   output logic               seg_resident,
+  output logic               seg_top_in_image, // the window's top row is not above the image
   output logic signed [10:0] seg_w0,
   output logic signed [9:0]  seg_v,
   output logic [2:0]         seg_slot,
@@ -206,6 +207,7 @@ module hreg_window_fetch #(
     if (!rst_n) begin
       seg_meta_valid <= 1'b0;
       seg_resident <= 1'b0;
+      seg_top_in_image <= 1'b0;
       seg_w0 <= '0;
       seg_v <= '0;
       seg_slot <= '0;
@@ -215,6 +217,7 @@ module hreg_window_fetch #(
       count_not_resident <= fetch_start & ~resident;
       if (fetch_start) begin
         seg_resident <= resident;
+        seg_top_in_image <= rows_in_image[0];
         seg_w0 <= first_word;
         seg_v <= pred_v;
         seg_slot <= slot_now;

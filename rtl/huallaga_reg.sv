@@ -241,6 +241,7 @@ module huallaga_reg #(
   logic [1:0]         read_residue;
   logic               seg_meta_valid;
   logic               seg_resident;
+  logic               seg_top_in_image;
   logic signed [10:0] seg_w0;
   logic signed [9:0]  seg_v;
   logic [2:0]         seg_slot;
@@ -268,6 +269,7 @@ module huallaga_reg #(
     .read_residue       (read_residue),
     .seg_meta_valid     (seg_meta_valid),
     .seg_resident       (seg_resident),
+    .seg_top_in_image   (seg_top_in_image),
     .seg_w0             (seg_w0),
     .seg_v              (seg_v),
     .seg_slot           (seg_slot),
@@ -324,6 +326,7 @@ module huallaga_reg #(
   logic signed [8:0] meas_dx16;
   logic signed [5:0] meas_dy16;
   logic [7:0]        meas_conf;
+  logic [7:0]        meas_conf_xy;
   logic              meas_flat_h;
   logic              meas_flat_v;
 
@@ -354,6 +357,7 @@ module huallaga_reg #(
     .meas_dx16   (meas_dx16),
     .meas_dy16   (meas_dy16),
     .meas_conf   (meas_conf),
+    .meas_conf_xy (meas_conf_xy),
     .meas_flat_h (meas_flat_h),
     .meas_flat_v (meas_flat_v)
   );
@@ -388,11 +392,13 @@ module huallaga_reg #(
     .run_start           (run_start),
     .seg_meta_valid      (seg_meta_valid),
     .seg_resident        (seg_resident),
+    .seg_top_in_image    (seg_top_in_image),
     .meas_strobe         (meas_strobe),
     .meas_edge           (meas_edge),
     .meas_dx16           (meas_dx16),
     .meas_dy16           (meas_dy16),
     .meas_conf           (meas_conf),
+    .meas_conf_xy        (meas_conf_xy),
     .meas_flat_h         (meas_flat_h),
     .meas_flat_v         (meas_flat_v),
     .gain_left           (gain_left),
