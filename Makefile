@@ -35,7 +35,7 @@ CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json 
 .PHONY: cts grt route gds signoff
 .PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
-.PHONY: test model-test cases-check unit-regs bench
+.PHONY: test model-test cases-check band-scenes unit-regs bench
 .PHONY: kit test-banned-cells eco
 
 # FLOW STAGES
@@ -259,7 +259,15 @@ unit-regs:
 	sh tb/unit/run_hreg_regs.sh > build/unit-regs.log 2>&1 || { tail -20 build/unit-regs.log; exit 1; }
 	tail -2 build/unit-regs.log
 
-test: model-test cases-check unit-regs bench
+# Random static scenes with a band of vertical lines at W = 7 and 13; fails
+# when any scene loses the field (model/band_scenes.py).
+band-scenes:
+	mkdir -p build
+	python3 model/band_scenes.py --width 7 --scenes 150 --jobs $(NUM_CORES) > build/band-scenes.log
+	python3 model/band_scenes.py --width 13 --scenes 150 --jobs $(NUM_CORES) >> build/band-scenes.log
+	cat build/band-scenes.log
+
+test: model-test cases-check band-scenes unit-regs bench
 
 # CI
 ci: test ci-flow

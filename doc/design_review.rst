@@ -91,15 +91,31 @@ it. Bench runs are named by their ``+case=`` argument.
        64, or a band of lines running down the web, did the same after that
        fix: its three rows tie, the lowest index took the row above with the
        confidence of the horizontal fit, and the segment ran up by a row per
-       row and held the stripe back.
+       row and held the stripe back. After that, a segment at a band's edge
+       with a few textured pixels beside the lines (W = 7, static shift +1.3
+       pixels and -0.3 rows) had no exact tie: its top row won by about 25
+       against a horizontal curvature of about 2,600, it stepped a row up in
+       every row as a confident segment, and most of the field fell behind
+       and re-centred onto its track. The zero row above the image also gave
+       a confident half-row measurement in a run's first row.
      - serious
      - Only confident segments hold back retirement (all when none is); a
        segment left behind is not resident, flagged and re-centred; segment
        0 re-centres on segment 1's row-above state. A tie on an axis without
        structure carries no measurement, so that axis takes a gain of 0, and
-       a segment without a vertical measurement is low confidence.
+       a segment without a vertical measurement is low confidence. The
+       vertical axis has its own confidence (its curvature or slope on the
+       horizontal curvature's scale), the measurement's confidence is the
+       lower of the two axes' and sets the vertical measurement noise, and a
+       window whose top row lies above the image measures no vertical shift
+       (plan, Measurement).
      - ``lost_segment`` (run 1 a dark margin, run 2 a grey margin and a band
-       of vertical lines at the reset values)
+       of vertical lines, run 3 a segment at the edge of a band, the last
+       two at the reset values; the case generator rejects a case in which a
+       segment clear of the band is flagged). In the model of c7155ec,
+       ``model/band_scenes.py`` loses the field in none of 150 random band
+       scenes at W = 7 and none at W = 13, where the earlier rule lost it in
+       4 and 5.
    * - 10
      - Second review, case 2: the DMA's held first word of the next run was
        taken as a row of the old run, or the new row 0 was flushed by the

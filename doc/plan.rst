@@ -209,16 +209,32 @@ measurement:
   a higher SAD than the winner;
 * the vertical axis, when ``a_v`` and ``c_v`` both equal the winner's SAD.
   This covers a flat column and two equal minima a row apart, where the
-  parabola has no vertex.
+  parabola has no vertex;
+* the vertical axis, when the window's top row lies above the image (row
+  ``k + v - 1 < 0``, as in a run's first row from ``INIT_POS`` 0). Its zero
+  words say nothing about the shift, and a fit against them would measure
+  a vertex about half a row down.
 
 A tie of two neighbouring candidates with a higher sum beyond them is a
 measurement, of a vertex halfway between them (``fx`` or ``fy`` of
 magnitude 8).
 
-Confidence: ``conf = min(255, den_h >> 2)`` for a valid measurement whose
-horizontal axis carries a measurement, 0 otherwise. The measurement is *low
-confidence* when it is invalid, when ``conf < CONF.threshold`` or when its
-vertical axis carries no measurement.
+Confidence. Each axis is rated by its own structure, on the scale of the
+horizontal curvature:
+
+* ``conf_h = min(255, den_h >> 2)``;
+* ``conf_v = min(255, max(den_v, |a_v - c_v|) >> 2)``, the vertical curvature
+  or, where larger, the slope across the three rows (a vertex beyond the
+  centre row, or none when ``den_v <= 0``).
+
+An axis that carries no measurement has confidence 0. The measurement's
+confidence is ``conf = min(conf_h, conf_v)`` for a valid measurement, 0
+otherwise. A segment whose window holds lines that run down the web beside a
+few textured pixels has a horizontal curvature in the thousands and SADs
+that differ by a few tens between rows; its ``conf_v``, and so its ``conf``,
+stays low, so it neither takes a confident vertical step nor holds the
+stripe back. The measurement is *low confidence* when it is invalid, when
+``conf < CONF.threshold`` or when its vertical axis carries no measurement.
 
 Tracker update
 --------------
@@ -237,7 +253,8 @@ first beat.
    ``prior = sat(pred + ((g (N[s-1].pos - pred)) >>> 8))`` and
    ``prior_v = pv + ((g (N[s-1].var - pv)) >>> 8)``.
 3. Gain. For a valid measurement on an axis that carries one:
-   ``R = MEAS_NOISE`` entry number ``conf >> 6`` of the axis,
+   ``R = MEAS_NOISE`` entry number ``conf_h >> 6`` on the x axis and
+   ``conf >> 6`` on the y axis,
    ``S = min(255, prior_v + R)``, with ``S = 1`` when that sum is 0;
    ``RECIP(S) = min(65535, 65536 / S)`` (integer division);
    ``K = min(256, (prior_v * RECIP(S) + 128) >> 8)``, a Q0.8 gain. Otherwise
