@@ -171,8 +171,8 @@ it. Bench runs are named by their ``+case=`` argument.
        (9e11291).
    * - 16
      - The requirements give about 31,000 placed cells. W = 7, the smallest
-       accepted width, synthesizes 58,913 logic cells flat (20fb7ec), and
-       its layout of 96ef468 places 92,531 cells.
+       accepted width, synthesizes 59,361 logic cells flat (c7155ec), and
+       its layout of c7155ec places 92,938 cells, fill cells left out.
      - serious
      - Not met. The window store and the SAD array keep three window rows a
        segment in flip-flops and compute all 3 x W SADs in one pass, which

@@ -488,8 +488,8 @@ Size
 
 The requirements give about 31,000 placed cells. The block misses that
 figure by about three times at W = 7, the smallest width they accept: the
-flow synthesizes 58,913 logic cells (20fb7ec), and its layout of 96ef468
-places 92,531 cells. The size follows from the architecture.
+flow synthesizes 59,361 logic cells (c7155ec), and its layout of c7155ec
+places 92,938 cells, fill cells left out. The size follows from the architecture.
 Every segment keeps its three window rows in flip-flops and computes all
 3 x W SADs in one pass, so the window store and the SAD array alone come to
 28,338 cells and 9,695 flip-flops in the table below. Scan, tie cells and
@@ -617,7 +617,7 @@ had the earlier row select, came to 58,829 logic cells and 14,030 flip-flops.
 
 The limits carry the requirements' 31,000 cells. The size check of sign-off
 allows 1.5 times that, 46,500 cells without buffers and ties, so it fails on
-the flow's 58,913 (20fb7ec). The miss stands in ``signoff/pending`` for both levels,
+the flow's 59,361 (c7155ec). The miss stands in ``signoff/pending`` for both levels,
 and the block is not signed off while it does.
 
 Placement adds a tie cell for every constant pin and a buffer at every port.

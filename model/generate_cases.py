@@ -878,21 +878,7 @@ def case_lost_segment():
     for line in image:
         line[:38] = bytes([200]) * 38
         line[1000:1200] = lines[1000:1200]
-    untaken = [index for index, edge in enumerate(hm.simulate(case.stimulus(), WIDTH, NOMINAL_DELAY).transfers)
-               if edge < 0]
-    edge = start_run(case, case.end, number=2, conf=hm.RESET_VALUES[hm.REG_CONF])
-    for index in untaken:
-        _, sol, sof, data = case.reference[index]
-        case.reference[index] = (edge + WRITE_SETTLE, sol, sof, data)
-    case.image(image, edge + WRITE_SETTLE)
-    first = edge + WRITE_SETTLE + len(untaken) + 700
-    starts = [first + ROW_PERIOD * k for k in range(30)]
-    last = rows_at(case, image, starts, steady(0.0, 0.0, 0.0, 0.0))
-    case.structureless.append((first, starts[-1], {0, 32, 33, 34, 35, 36}))
-    finish(case, last + hm.LATENCY, [
-        (hm.REG_NOT_RESIDENT, 0xFFFF, None),
-        (hm.REG_RECENTRED, 0xFFFF, None),
-    ])
+    static_run(case, image, 2, 30, (0.0, 0.0), {0, 32, 33, 34, 35, 36}, conf=hm.RESET_VALUES[hm.REG_CONF])
 
     # Run 3, again at the registers' reset values, is a static scene seen at
     # +1.3 pixels and -0.3 rows with a band of vertical lines over pixels 134
@@ -904,22 +890,31 @@ def case_lost_segment():
     lines = random.Random(1401).randbytes(hm.ROW_PIXELS)
     for line in image:
         line[134:238] = lines[134:238]
+    static_run(case, image, 3, 24, (1.3, -0.3), {4, 5, 6, 7})
+    return case
+
+
+def static_run(case, image, number, rows, shift, segments, conf=None):
+    """A later run of a static scene in which only the given segments may be flagged.
+
+    The words of the earlier run's image that it never took are held until
+    this run has started, which discards them while it seeks ref_sof.
+    """
     untaken = [index for index, edge in enumerate(hm.simulate(case.stimulus(), WIDTH, NOMINAL_DELAY).transfers)
                if edge < 0]
-    edge = start_run(case, case.end, number=3)
+    edge = start_run(case, case.end, number=number, conf=conf)
     for index in untaken:
         _, sol, sof, data = case.reference[index]
         case.reference[index] = (edge + WRITE_SETTLE, sol, sof, data)
     case.image(image, edge + WRITE_SETTLE)
     first = edge + WRITE_SETTLE + len(untaken) + 700
-    starts = [first + ROW_PERIOD * k for k in range(24)]
-    last = rows_at(case, image, starts, steady(1.3, 0.0, -0.3, 0.0))
-    case.structureless.append((first, starts[-1], {4, 5, 6, 7}))
+    starts = [first + ROW_PERIOD * k for k in range(rows)]
+    last = rows_at(case, image, starts, steady(shift[0], 0.0, shift[1], 0.0))
+    case.structureless.append((first, starts[-1], segments))
     finish(case, last + hm.LATENCY, [
         (hm.REG_NOT_RESIDENT, 0xFFFF, None),
         (hm.REG_RECENTRED, 0xFFFF, None),
     ])
-    return case
 
 
 def case_underrun_framing():

@@ -70,3 +70,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-25-clock-tree-structure,global route (run 1; regions of four by two),-0.147,-0.4,0.053,0,,1701728
 2026-12-25-clock-tree-structure,global route (run 2; regions of about 300 um),-0.082,-0.082,0.048,0,,1727520
 2026-12-25-clock-tree-structure,global route (run 4; levels below every tap and gate),-0.224,-0.224,0.050,0,,1713560
+2026-12-27-vertical-confidence,detailed placement (main level),0.242,0.000,,,,
+2026-12-27-vertical-confidence,global route (main level; after the stage's repair),0.043,,,0,,
+2026-12-27-vertical-confidence,sign-off (main level),0.213,,0.051,,0,
