@@ -53,6 +53,33 @@ def texture(seed, rows, blank_columns=0, blank_level=235):
     return [bytearray(line.tobytes()) for line in stretched]
 
 
+def value_noise(seed, rows, contrast, layers=((5, 1.0),)):
+    """Value noise, rows x 2048, as a list of bytearrays.
+
+    Each layer has knots `spacing` pixels and rows apart, each with a random
+    level in [0, 1); a pixel joins its four knots bilinearly with the
+    smoothstep weights 3t^2 - 2t^3 of its fractional position along each axis.
+    The layers are summed with their weights, and the grey level is
+    128 + contrast (V - 0.5), rounded. The smoothstep has no slope at a knot,
+    so every knot row has almost no vertical gradient.
+    """
+    generator = numpy.random.default_rng(seed)
+    total = numpy.zeros((rows, hm.ROW_PIXELS))
+    for spacing, weight in layers:
+        knots = generator.random((rows // spacing + 2, hm.ROW_PIXELS // spacing + 2))
+        y = numpy.arange(rows) / spacing
+        x = numpy.arange(hm.ROW_PIXELS) / spacing
+        knot_y = y.astype(int)
+        knot_x = x.astype(int)
+        weight_y = (3 - 2 * (y - knot_y)) * (y - knot_y) ** 2
+        weight_x = (3 - 2 * (x - knot_x)) * (x - knot_x) ** 2
+        top = knots[knot_y][:, knot_x] * (1 - weight_x) + knots[knot_y][:, knot_x + 1] * weight_x
+        bottom = knots[knot_y + 1][:, knot_x] * (1 - weight_x) + knots[knot_y + 1][:, knot_x + 1] * weight_x
+        total += weight * (top * (1 - weight_y[:, None]) + bottom * weight_y[:, None])
+    grey = numpy.clip(numpy.rint(128 + contrast * (total - 0.5)), 0, 255).astype(numpy.uint8)
+    return [bytearray(line.tobytes()) for line in grey]
+
+
 def sample(image, row_position, pixel_position):
     """Bilinear sample at 1/256 pixel and row resolution, zero outside the image."""
     row = row_position >> 8
@@ -105,6 +132,7 @@ class Case:
         self.base_reached = None         # lowest stripe base that the run must reach
         self.timed_run_start = False     # a first row comes in the cycle after its run start
         self.structureless = []          # (first and last row start, segments that alone may be flagged)
+        self.resident = []               # (first and last row start) in which every segment stays resident
 
     # camera
     def row(self, start, pixels, sof=False, invalid=(), extra_sol=(), truth=None, length=hm.ROW_BEATS):
@@ -223,6 +251,11 @@ def evaluate(case):
             if first <= record.start <= last and not flagged <= segments:
                 raise CaseError(f"{case.name}: row {record.run_row} flags segments {sorted(flagged - segments)}, "
                                 f"which have structure")
+    for first, last in case.resident:
+        for record in nominal.rows:
+            lost = [segment for segment, entry in enumerate(record.segments) if not entry.resident]
+            if first <= record.start <= last and lost:
+                raise CaseError(f"{case.name}: row {record.run_row} has segments {lost} not resident")
     for index, access in enumerate(stimulus.accesses):
         expect = access.expect
         if not access.write and expect is not None and (nominal.reads[index] & access.mask) != expect:
@@ -329,12 +362,12 @@ def steady(offset_x, drift_x, offset_y, drift_y, bow=0.0):
     return for_row
 
 
-def rows_at(case, image, starts, truth, first_sof=True, first_row=0):
+def rows_at(case, image, starts, truth, first_sof=True, first_row=0, noise=2):
     last = None
     for index, start in enumerate(starts):
         k = first_row + index
         shift = truth(k)
-        pixels = scan_row(image, k, shift, case.generator)
+        pixels = scan_row(image, k, shift, case.generator, noise)
         last = case.row(start, pixels, sof=first_sof and index == 0, truth=shift)
     return last
 
@@ -607,7 +640,7 @@ def case_runs():
     finish(case, last + hm.LATENCY, [
         (hm.REG_ROW_COUNT, 0xFFFFFFFF, 5 | 8 << 16),
         (hm.REG_ROWS_DROPPED, 0xFFFF, 2),
-        (hm.REG_NOT_RESIDENT, 0xFFFF, 21),
+        (hm.REG_NOT_RESIDENT, 0xFFFF, 10),
         (hm.REG_REF_FRAMING, 0xFFFF, 0),
     ])
     return case
@@ -891,11 +924,22 @@ def case_lost_segment():
     for line in image:
         line[134:238] = lines[134:238]
     static_run(case, image, 3, 24, (1.3, -0.3), {4, 5, 6, 7})
+
+    # Run 4, again at the reset values, is a static scene on value noise of
+    # contrast 70 with knots 5 pixels and 5 rows apart, seen at -0.6 pixels
+    # and +0.5 rows without camera noise. Every fifth row has almost no
+    # vertical gradient, and in it most segments are low confidence. They
+    # coast on their state, and every segment stays resident in all 40 rows.
+    image = value_noise(1505, 46, 70)
+    static_run(case, image, 4, 40, (-0.6, 0.5), None, noise=0)
     return case
 
 
-def static_run(case, image, number, rows, shift, segments, conf=None):
+def static_run(case, image, number, rows, shift, segments, conf=None, noise=2):
     """A later run of a static scene in which only the given segments may be flagged.
+
+    With segments None, every segment must stay resident instead, and any
+    segment may be low confidence or re-centred.
 
     The words of the earlier run's image that it never took are held until
     this run has started, which discards them while it seeks ref_sof.
@@ -909,8 +953,11 @@ def static_run(case, image, number, rows, shift, segments, conf=None):
     case.image(image, edge + WRITE_SETTLE)
     first = edge + WRITE_SETTLE + len(untaken) + 700
     starts = [first + ROW_PERIOD * k for k in range(rows)]
-    last = rows_at(case, image, starts, steady(shift[0], 0.0, shift[1], 0.0))
-    case.structureless.append((first, starts[-1], segments))
+    last = rows_at(case, image, starts, steady(shift[0], 0.0, shift[1], 0.0), noise=noise)
+    if segments is None:
+        case.resident.append((first, starts[-1]))
+    else:
+        case.structureless.append((first, starts[-1], segments))
     finish(case, last + hm.LATENCY, [
         (hm.REG_NOT_RESIDENT, 0xFFFF, None),
         (hm.REG_RECENTRED, 0xFFFF, None),

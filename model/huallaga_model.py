@@ -248,7 +248,8 @@ def axis_update(above_pos, above_drift, above_var, left, measured, valid, conf,
     gain = gain_from_variance(prior_var, noise_table[conf >> 6]) if valid else 0
     position = saturate(prior + ((gain * (measured - prior)) >> 8), POS_BITS)
     variance = prior_var - ((gain * prior_var) >> 8)
-    drift = saturate(above_drift + ((drift_gain * ((position - above_pos) - above_drift)) >> 8), drift_bits)
+    # Rounded, so that a small drift of either sign decays once the position stays.
+    drift = saturate(above_drift + ((drift_gain * ((position - above_pos) - above_drift) + 128) >> 8), drift_bits)
     return position, drift, variance
 
 
@@ -287,8 +288,11 @@ def tracker_step(above, left, measurement, low, params):
         above.pos_x, above.drift_x, above.var_x, left_x, measurement.m_x, measurement.measured_x,
         measurement.conf_x, params.left_gain, params.drift_gain, params.noise_x, params.table_x,
         DRIFT_X_BITS)
+    # The vertical axis takes its measurement only when its own confidence
+    # reaches the threshold; otherwise it coasts on prediction and prior.
+    gain_y = measurement.measured_y and measurement.conf_y >= params.threshold
     pos_y, drift_y, var_y = axis_update(
-        above.pos_y, above.drift_y, above.var_y, left_y, measurement.m_y, measurement.measured_y,
+        above.pos_y, above.drift_y, above.var_y, left_y, measurement.m_y, gain_y,
         measurement.conf, params.left_gain, params.drift_gain, params.noise_y, params.table_y,
         DRIFT_Y_BITS)
     low_count = min(7, above.low_count + 1) if low else 0
@@ -300,6 +304,19 @@ def predicted(state):
 
 
 # DEWARP
+def stripe_need(next_row, states):
+    """The lowest row that row next_row keeps, from the row's new states."""
+    needs = [next_row + ((predicted(state)[1] + 8) >> 4) - 1 for state in states]
+    confident = sorted(need for need, state in zip(needs, states) if state.confident)
+    if not confident:
+        return min(needs)
+    # The fourth-lowest confident need (the highest of fewer), so that up to
+    # three confident segments cannot hold the stripe back, and any segment
+    # may hold it one row below that.
+    anchor = confident[min(3, len(confident) - 1)]
+    return anchor - 1 if min(needs) < anchor else anchor
+
+
 def interpolated_shift(states, segment, offset, axis):
     here = getattr(states[segment], axis)
     if offset < 16:
@@ -810,10 +827,7 @@ class Block:
             self.aligned.append((start + beat + LATENCY, int(beat == 0), data))
 
     def schedule_retirement(self, work):
-        states = work["states"]
-        next_row = work["run_row"] + 1
-        confident = [state for state in states if state.confident] or states
-        need = min(next_row + ((predicted(state)[1] + 8) >> 4) - 1 for state in confident)
+        need = stripe_need(work["run_row"] + 1, work["states"])
 
         def retire():
             self.base = max(self.base, need)

@@ -134,7 +134,8 @@ def test_axis_update_segment_zero():
     table = (0x10, 0x08, 0x04, 0x02)
     position, drift, variance = hm.axis_update(100, 8, 64, None, 120, True, 255, 64, 64, 2, table, 8)
     # pred 108, prior var 66, K 248: 108 + (248 * 12 >> 8) = 119
-    assert (position, drift, variance) == (119, 10, 3)
+    # drift 8 + ((64 * (19 - 8) + 128) >> 8) = 11
+    assert (position, drift, variance) == (119, 11, 3)
 
 
 def test_axis_update_left_neighbour_and_floor():
@@ -142,7 +143,7 @@ def test_axis_update_left_neighbour_and_floor():
     # prior 108 + (64 * 22 >> 8) = 113, prior var 66 + (64 * -56 >> 8) = 52
     position, drift, variance = hm.axis_update(100, 8, 64, (130, 10), 0, False, 0, 64, 64, 2, table, 8)
     assert (position, variance) == (113, 52)
-    assert drift == 8 + ((64 * (13 - 8)) >> 8)
+    assert drift == 8 + ((64 * (13 - 8) + 128) >> 8)
     # an arithmetic shift rounds a negative product down
     position, _, _ = hm.axis_update(0, 0, 64, (-3, 64), 0, False, 0, 64, 64, 2, table, 8)
     assert position == -1
@@ -152,9 +153,50 @@ def test_axis_update_saturates():
     table = (0x10, 0x08, 0x04, 0x02)
     position, drift, _ = hm.axis_update(2040, 100, 10, None, 0, False, 0, 64, 255, 2, table, 8)
     assert position == 2047
-    assert drift == 100 + ((255 * ((2047 - 2040) - 100)) >> 8)
+    assert drift == 100 + ((255 * ((2047 - 2040) - 100) + 128) >> 8)
     _, drift, _ = hm.axis_update(-2000, -30, 10, None, -2048, True, 255, 64, 255, 2, table, 6)
     assert drift == -32
+
+
+def test_small_drift_decays_while_the_position_stays():
+    table = (0, 0, 0, 0)
+    # A drift of -2/16 row with the position held at 0 by its measurement
+    # (gain 256): the rounded step is (64 * 2 + 128) >> 8 = 1, where a floor
+    # would give 0 and keep the drift.
+    _, drift, _ = hm.axis_update(0, -2, 127, None, 0, True, 255, 0, 64, 0, table, 6)
+    assert drift == -1
+    _, drift, _ = hm.axis_update(0, 3, 127, None, 0, True, 255, 0, 64, 0, table, 6)
+    assert drift == 2
+
+
+def test_vertical_axis_coasts_below_the_threshold():
+    params = hm.RowParameters.from_registers(hm.RESET_VALUES)
+    above = hm.SegmentState(pos_y=8, var_y=32)
+    weak = hm.Measurement(True, 15, 0, -16, 0, -1, True, True, 200, 15)
+    state = hm.tracker_step(above, None, weak, True, params)
+    assert state.pos_y == 8
+    firm = hm.Measurement(True, 16, 0, -16, 0, -1, True, True, 200, 16)
+    state = hm.tracker_step(above, None, firm, False, params)
+    assert state.pos_y < 0
+
+
+def test_stripe_need():
+    low = hm.SegmentState(confident=0)
+    level = hm.SegmentState(pos_y=0, confident=1)
+    away = hm.SegmentState(pos_y=-32, confident=1)
+    # All level: next row 11 needs rows 10 to 12.
+    assert hm.stripe_need(11, [level] * 64) == 10
+    # Three confident segments two rows up hold the stripe one row below the
+    # anchor (the fourth-lowest confident need), not two; four hold it.
+    assert hm.stripe_need(11, [away] * 3 + [level] * 61) == 9
+    assert hm.stripe_need(11, [away] * 4 + [level] * 60) == 8
+    # A low-confidence segment holds it one row below the anchor, no further.
+    assert hm.stripe_need(11, [low.copy(pos_y=-16)] + [level] * 63) == 9
+    assert hm.stripe_need(11, [low.copy(pos_y=-48)] + [level] * 63) == 9
+    # With fewer than four confident segments the anchor is the highest.
+    assert hm.stripe_need(11, [away, level.copy(pos_y=16)] + [low] * 62) == 10
+    # With none, the lowest of all.
+    assert hm.stripe_need(11, [low.copy(pos_y=-32)] + [low] * 63) == 8
 
 
 # STATE WORD

@@ -17,6 +17,7 @@ module hreg_peak_fit #(
   output logic signed [5:0] meas_dy16,
   output logic [7:0]        meas_conf,       // horizontal axis
   output logic [7:0]        meas_conf_xy,    // lower of the two axes
+  output logic [7:0]        meas_conf_v,     // vertical axis
   output logic              meas_flat_h,     // no horizontal measurement
   output logic              meas_flat_v      // no vertical measurement
 );
@@ -417,6 +418,7 @@ module hreg_peak_fit #(
       meas_dy16   <= '0;
       meas_conf   <= '0;
       meas_conf_xy <= '0;
+      meas_conf_v <= '0;
       meas_flat_h <= 1'b0;
       meas_flat_v <= 1'b0;
     end else begin
@@ -427,6 +429,7 @@ module hreg_peak_fit #(
         meas_dy16 <= dy16;
         meas_conf <= conf_h;
         meas_conf_xy <= (result_carry.conf_v < conf_h) ? result_carry.conf_v : conf_h;
+        meas_conf_v <= result_carry.conf_v;
         meas_flat_h <= result_carry.flat_h;
         meas_flat_v <= result_carry.flat_v;
       end

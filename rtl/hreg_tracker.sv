@@ -21,6 +21,7 @@ module hreg_tracker (
   input  logic signed [5:0]  meas_dy16,
   input  logic [7:0]         meas_conf,
   input  logic [7:0]         meas_conf_xy,
+  input  logic [7:0]         meas_conf_v,
   input  logic               meas_flat_h,
   input  logic               meas_flat_v,
 
@@ -412,7 +413,7 @@ module hreg_tracker (
   logic       sample_low;
   logic [2:0] sample_low_count;
   logic       m_resident;
-  logic [1:0] m_measured;
+  logic [1:0] m_gain;             // per axis, the measurement is taken
   logic [7:0] m_conf;
   logic       m_low;
   logic [2:0] m_low_count;
@@ -430,7 +431,9 @@ module hreg_tracker (
 
   always_ff @(posedge step_clk[STEP_RECIP]) begin
     m_resident <= sample_resident;
-    m_measured <= sample_measured;
+    // The vertical axis takes its measurement only when its own confidence
+    // reaches the threshold; otherwise it coasts on prediction and prior.
+    m_gain <= {sample_measured[1] && meas_conf_v >= threshold, sample_measured[0]};
     m_conf <= sample_conf;
     m_low <= sample_low;
     m_low_count <= sample_low_count;
@@ -570,7 +573,7 @@ module hreg_tracker (
   logic signed [13:0] innovation;
 
   assign rounded_gain = 16'((gain_result[23:0] + 24'd128) >> 8);
-  assign kalman_gain = !m_measured[step[STEP_GAIN] ? 1 : 0] ? 9'd0
+  assign kalman_gain = !m_gain[step[STEP_GAIN] ? 1 : 0] ? 9'd0
                      : (rounded_gain > 16'd256) ? 9'd256 : rounded_gain[8:0];
   assign next_prior = saturate_position(24'($signed(blend_result[21:8])));
   assign innovation = 14'(step[STEP_GAIN] ? measured[1] : measured[0]) - 14'(next_prior);
@@ -656,7 +659,9 @@ module hreg_tracker (
     end else begin
       apply_factor <= m_recentre ? 9'd0 : {1'b0, drift_gain};
       apply_multiplicand <= position_error;
-      apply_base <= {m_recentre ? recentre_drift : above_drift[state_axis], 8'd0};
+      // Half an LSB rounds the drift step, so that a small drift of either
+      // sign decays once the position stays.
+      apply_base <= {m_recentre ? recentre_drift : above_drift[state_axis], 8'h80};
     end
   end
 
@@ -796,12 +801,21 @@ module hreg_tracker (
     retire_confident <= n_confident;
   end
 
+  // The lowest centre over all segments, and the four lowest over the
+  // confident segments in ascending order with their count (up to four).
+  // The anchor is the fourth-lowest confident centre, or the highest of
+  // fewer, so that up to three confident segments cannot hold the stripe
+  // back; any segment may hold it one row below the anchor.
   logic signed [9:0]  least_all;
-  logic signed [9:0]  least_confident;
-  logic               any_confident;
+  logic signed [9:0]  least_confident [4];
+  logic [2:0]         confident_count;
   logic signed [9:0]  next_all;
-  logic signed [9:0]  next_confident;
-  logic               next_any;
+  logic signed [9:0]  next_confident [4];
+  logic [2:0]         next_count;
+  logic [2:0]         count_before;
+  logic [3:0]         below;
+  logic signed [9:0]  anchor;
+  logic signed [9:0]  need_offset;
   logic signed [17:0] need;
 
   always_comb begin
@@ -810,19 +824,39 @@ module hreg_tracker (
     end else begin
       next_all = least_all;
     end
-    if (retire_confident && (n_zero || !any_confident || retire_centre < least_confident)) begin
-      next_confident = retire_centre;
-    end else begin
-      next_confident = least_confident;
+    count_before = n_zero ? 3'd0 : confident_count;
+    // below[i]: the new centre goes at or before place i (an empty place counts)
+    for (int i = 0; i < 4; i++) begin
+      below[i] = (count_before <= 3'(i)) || (retire_centre < least_confident[i]);
     end
-    next_any = retire_confident || (!n_zero && any_confident);
-    need = $signed({2'b00, row_index}) + 18'(next_any ? next_confident : next_all);
+    next_confident = least_confident;
+    if (retire_confident) begin
+      for (int i = 0; i < 4; i++) begin
+        if (i > 0 && below[i - 1]) begin
+          next_confident[i] = least_confident[i - 1];
+        end else if (below[i]) begin
+          next_confident[i] = retire_centre;
+        end
+      end
+      next_count = (count_before == 3'd4) ? 3'd4 : count_before + 3'd1;
+    end else begin
+      next_count = count_before;
+    end
+    anchor = next_confident[(next_count == 3'd0) ? 2'd0 : 2'(next_count - 3'd1)];
+    if (next_count == 3'd0) begin
+      need_offset = next_all;
+    end else if (next_all < anchor) begin
+      need_offset = anchor - 10'sd1;
+    end else begin
+      need_offset = anchor;
+    end
+    need = $signed({2'b00, row_index}) + 18'(need_offset);
   end
 
   always_ff @(posedge step_clk[STEP_OUTPUT]) begin
     least_all <= next_all;
     least_confident <= next_confident;
-    any_confident <= next_any;
+    confident_count <= next_count;
     if (n_segment == 6'd63) begin
       retire_row <= need[17] ? 16'd0 : need[15:0];
     end

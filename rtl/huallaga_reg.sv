@@ -327,6 +327,7 @@ module huallaga_reg #(
   logic signed [5:0] meas_dy16;
   logic [7:0]        meas_conf;
   logic [7:0]        meas_conf_xy;
+  logic [7:0]        meas_conf_v;
   logic              meas_flat_h;
   logic              meas_flat_v;
 
@@ -358,6 +359,7 @@ module huallaga_reg #(
     .meas_dy16   (meas_dy16),
     .meas_conf   (meas_conf),
     .meas_conf_xy (meas_conf_xy),
+    .meas_conf_v  (meas_conf_v),
     .meas_flat_h (meas_flat_h),
     .meas_flat_v (meas_flat_v)
   );
@@ -399,6 +401,7 @@ module huallaga_reg #(
     .meas_dy16           (meas_dy16),
     .meas_conf           (meas_conf),
     .meas_conf_xy        (meas_conf_xy),
+    .meas_conf_v         (meas_conf_v),
     .meas_flat_h         (meas_flat_h),
     .meas_flat_v         (meas_flat_v),
     .gain_left           (gain_left),
