@@ -304,17 +304,33 @@ def predicted(state):
 
 
 # DEWARP
+def recentre_source(nearest, confident_above, left, above_one):
+    """Position and drift (x, then y) that a re-centred segment takes.
+
+    nearest is the new state of the nearest confident segment to its left
+    in this row, confident_above the last confident segment's state in the
+    row above (None in a run's first row), left the left neighbour's new
+    state (None for segment 0) and above_one segment 1's row-above state.
+    """
+    if nearest is not None:
+        return nearest.pos_x, nearest.drift_x, nearest.pos_y, nearest.drift_y
+    if confident_above is not None:
+        pos_x, pos_y = predicted(confident_above)
+        return pos_x, confident_above.drift_x, pos_y, confident_above.drift_y
+    if left is not None:
+        return left.pos_x, left.drift_x, left.pos_y, left.drift_y
+    pos_x, pos_y = predicted(above_one)
+    return pos_x, above_one.drift_x, pos_y, above_one.drift_y
+
+
 def stripe_need(next_row, states):
     """The lowest row that row next_row keeps, from the row's new states."""
     needs = [next_row + ((predicted(state)[1] + 8) >> 4) - 1 for state in states]
-    confident = sorted(need for need, state in zip(needs, states) if state.confident)
-    if not confident:
-        return min(needs)
-    # The fourth-lowest confident need (the highest of fewer), so that up to
-    # three confident segments cannot hold the stripe back, and any segment
-    # may hold it one row below that.
-    anchor = confident[min(3, len(confident) - 1)]
-    return anchor - 1 if min(needs) < anchor else anchor
+    # The anchor is the fourth-lowest need, so that up to three segments
+    # cannot hold the stripe back; any segment holds it one row below that.
+    ordered = sorted(needs)
+    anchor = ordered[3]
+    return anchor - 1 if ordered[0] < anchor else anchor
 
 
 def interpolated_shift(states, segment, offset, axis):
@@ -460,6 +476,7 @@ class Block:
         self.scheduled = {}
 
         self.base = 0
+        self.confident_above = None
         self.seeking = False
         self.holding = None
         self.next_row = 0
@@ -629,6 +646,7 @@ class Block:
             "start": edge, "run_row": self.run_row, "record": record, "beats": beats,
             "scan": scan, "params": RowParameters.from_registers(self.registers),
             "first": self.first_row, "next": 0, "states": [], "windows": [],
+            "nearest": None, "confident_above": None if self.first_row else self.confident_above,
         }
         self.processing["above"] = self.read_above(edge)
         self.first_row = False
@@ -761,17 +779,17 @@ class Block:
         # The left neighbour's state is taken after its own re-centring, as is its prior input.
         recentred = not resident or (params.recentre_rows != 0 and state.low_count >= params.recentre_rows)
         if recentred:
-            if segment > 0:
-                source = states[segment - 1]
-                pos_x, drift_x, pos_y, drift_y = source.pos_x, source.drift_x, source.pos_y, source.drift_y
-            else:
-                neighbour = work["above"][1][0]
-                pos_x, pos_y = predicted(neighbour)
-                drift_x, drift_y = neighbour.drift_x, neighbour.drift_y
+            pos_x, drift_x, pos_y, drift_y = recentre_source(
+                work["nearest"], work["confident_above"], states[segment - 1] if segment > 0 else None,
+                work["above"][1][0])
             state = SegmentState(pos_x, drift_x, self.init_state.var_x, pos_y, drift_y,
                                  self.init_state.var_y, 0, 0)
             self.count(REG_RECENTRED, work["start"] + SEGMENT_BEATS * segment + UPDATE_COUNT_CYCLE)
         states.append(state)
+        if state.confident:
+            work["nearest"] = state
+        if segment == SEGMENTS - 1:
+            self.confident_above = work["nearest"]
         work["windows"].append((window, first_word, v))
         work["record"].segments.append(SegmentRecord(
             above, state, measurement, h, v, resident, low, recentred, corrected, uncorrectable))

@@ -181,22 +181,32 @@ def test_vertical_axis_coasts_below_the_threshold():
 
 
 def test_stripe_need():
-    low = hm.SegmentState(confident=0)
-    level = hm.SegmentState(pos_y=0, confident=1)
+    level = hm.SegmentState(pos_y=0, confident=0)
     away = hm.SegmentState(pos_y=-32, confident=1)
     # All level: next row 11 needs rows 10 to 12.
     assert hm.stripe_need(11, [level] * 64) == 10
-    # Three confident segments two rows up hold the stripe one row below the
-    # anchor (the fourth-lowest confident need), not two; four hold it.
+    # Three segments two rows up, confident or not, hold the stripe one row
+    # below the anchor (the fourth-lowest need), not two; four hold it.
     assert hm.stripe_need(11, [away] * 3 + [level] * 61) == 9
+    assert hm.stripe_need(11, [away.copy(confident=0)] * 3 + [level] * 61) == 9
     assert hm.stripe_need(11, [away] * 4 + [level] * 60) == 8
-    # A low-confidence segment holds it one row below the anchor, no further.
-    assert hm.stripe_need(11, [low.copy(pos_y=-16)] + [level] * 63) == 9
-    assert hm.stripe_need(11, [low.copy(pos_y=-48)] + [level] * 63) == 9
-    # With fewer than four confident segments the anchor is the highest.
-    assert hm.stripe_need(11, [away, level.copy(pos_y=16)] + [low] * 62) == 10
-    # With none, the lowest of all.
-    assert hm.stripe_need(11, [low.copy(pos_y=-32)] + [low] * 63) == 8
+    # One segment a row up holds it; segments further down never move it.
+    assert hm.stripe_need(11, [level.copy(pos_y=-16)] + [level] * 63) == 9
+    assert hm.stripe_need(11, [level.copy(pos_y=64, confident=1)] * 60 + [level] * 4) == 10
+
+
+def test_recentre_source():
+    near = hm.SegmentState(pos_x=5, drift_x=1, pos_y=-3, drift_y=2, confident=1)
+    above = hm.SegmentState(pos_x=40, drift_x=4, pos_y=20, drift_y=-5, confident=1)
+    left = hm.SegmentState(pos_x=7, drift_x=0, pos_y=9, drift_y=0)
+    one = hm.SegmentState(pos_x=-10, drift_x=2, pos_y=30, drift_y=1)
+    # the nearest confident segment to the left in this row, as it stands
+    assert hm.recentre_source(near, above, left, one) == (5, 1, -3, 2)
+    # else the row above's last confident segment, predicted
+    assert hm.recentre_source(None, above, left, one) == (44, 4, 15, -5)
+    # else the left neighbour, and for segment 0 segment 1's prediction
+    assert hm.recentre_source(None, None, left, one) == (7, 0, 9, 0)
+    assert hm.recentre_source(None, None, None, one) == (-8, 2, 31, 1)
 
 
 # STATE WORD

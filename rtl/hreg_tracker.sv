@@ -605,6 +605,12 @@ module hreg_tracker (
   logic signed [11:0] kalman_pos;
   logic signed [11:0] recentre_pos;
   logic signed [7:0]  recentre_drift;
+  logic               nearest_valid;      // a confident segment so far in the row
+  logic               last_valid;         // the row above had a confident segment
+  logic signed [11:0] nearest_pos [2];
+  logic signed [7:0]  nearest_drift [2];
+  logic signed [11:0] last_pos [2];
+  logic signed [7:0]  last_drift [2];
   logic signed [11:0] next_pos;
   logic [6:0]         next_var;
   logic signed [13:0] position_error;
@@ -632,8 +638,24 @@ module hreg_tracker (
   assign state_axis = step[STEP_STATE];
   assign kalman_sum = 15'(prior_now) + 15'($signed(gain_result[22:8]));
   assign kalman_pos = saturate_position(24'(kalman_sum));
-  assign recentre_pos = a_zero ? saturate_position(24'(one_sum[state_axis])) : n_pos[state_axis];
-  assign recentre_drift = a_zero ? one_drift[state_axis] : n_drift[state_axis];
+  // A re-centred segment takes the nearest confident segment to its left in
+  // this row, else the last confident segment of the row above, predicted;
+  // else its left neighbour, or for segment 0 segment 1's prediction.
+  always_comb begin
+    if (nearest_valid) begin
+      recentre_pos = nearest_pos[state_axis];
+      recentre_drift = nearest_drift[state_axis];
+    end else if (last_valid) begin
+      recentre_pos = last_pos[state_axis];
+      recentre_drift = last_drift[state_axis];
+    end else if (a_zero) begin
+      recentre_pos = saturate_position(24'(one_sum[state_axis]));
+      recentre_drift = one_drift[state_axis];
+    end else begin
+      recentre_pos = n_pos[state_axis];
+      recentre_drift = n_drift[state_axis];
+    end
+  end
   assign next_pos = m_recentre ? recentre_pos : kalman_pos;
   assign next_var = m_recentre ? (state_axis ? initial_state[45 +: 7] : initial_state[20 +: 7])
                                : prior_var[state_axis] - apply_result[14:8];
@@ -779,6 +801,52 @@ module hreg_tracker (
                              n_var[1], n_drift[1][5:0], n_pos[1],
                              n_var[0], n_drift[0], n_pos[0]};
 
+  // RE-CENTRING SOURCES
+  // The state word of the nearest confident segment so far in the row is
+  // taken at its write request, eight cycles before the next segment's
+  // state step. At a row's start it becomes the row above's last confident
+  // segment, whose prediction is formed then; a run's first row has none.
+  logic        nearest_load;
+  logic        nearest_clk;
+  logic [54:0] nearest_word;
+
+  assign nearest_load = step[STEP_WRITE] && n_confident;
+
+  hreg_clock_gate u_nearest_gate (
+    .clk         (clk),
+    .enable      (nearest_load),
+    .test_enable (test_mode),
+    .gated_clk   (nearest_clk)
+  );
+
+  always_ff @(posedge nearest_clk) begin
+    nearest_word <= store_write_word[54:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nearest_valid <= 1'b0;
+      last_valid <= 1'b0;
+    end else if (row_start) begin
+      nearest_valid <= 1'b0;
+      last_valid <= nearest_valid && !row_first;
+    end else if (nearest_load) begin
+      nearest_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    last_pos[0] <= saturate_position(24'(position_sum({2'b00, nearest_word}, 0, 12, 8)));
+    last_pos[1] <= saturate_position(24'(position_sum({2'b00, nearest_word}, 27, 39, 6)));
+    last_drift[0] <= nearest_drift[0];
+    last_drift[1] <= nearest_drift[1];
+  end
+
+  assign nearest_pos[0] = nearest_word[0 +: 12];
+  assign nearest_pos[1] = nearest_word[27 +: 12];
+  assign nearest_drift[0] = nearest_word[12 +: 8];
+  assign nearest_drift[1] = 8'(signed'(nearest_word[39 +: 6]));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write <= 1'b0;
@@ -792,71 +860,51 @@ module hreg_tracker (
   // segment 63's retirement is ready at cycle 537 and base moves at 538.
   logic signed [7:0] retire_drift;
   logic signed [9:0] retire_centre;
-  logic              retire_confident;
 
   assign retire_drift = saturate_drift($signed(apply_result[22:8]), 31);
 
   always_ff @(posedge step_clk[STEP_DRIFT]) begin
     retire_centre <= search_centre(13'(n_pos[1]) + 13'(retire_drift));
-    retire_confident <= n_confident;
   end
 
-  // The lowest centre over all segments, and the four lowest over the
-  // confident segments in ascending order with their count (up to four).
-  // The anchor is the fourth-lowest confident centre, or the highest of
-  // fewer, so that up to three confident segments cannot hold the stripe
-  // back; any segment may hold it one row below the anchor.
-  logic signed [9:0]  least_all;
-  logic signed [9:0]  least_confident [4];
-  logic [2:0]         confident_count;
-  logic signed [9:0]  next_all;
-  logic signed [9:0]  next_confident [4];
-  logic [2:0]         next_count;
+  // The four lowest centres over the row's segments in ascending order, with
+  // their count (up to four). The anchor is the fourth-lowest, so that up to
+  // three segments cannot hold the stripe back; any segment holds it one row
+  // below the anchor.
+  logic signed [9:0]  least [4];
+  logic [2:0]         least_count;
+  logic signed [9:0]  next_least [4];
   logic [2:0]         count_before;
   logic [3:0]         below;
-  logic signed [9:0]  anchor;
   logic signed [9:0]  need_offset;
   logic signed [17:0] need;
 
   always_comb begin
-    if (n_zero || retire_centre < least_all) begin
-      next_all = retire_centre;
-    end else begin
-      next_all = least_all;
-    end
-    count_before = n_zero ? 3'd0 : confident_count;
+    count_before = n_zero ? 3'd0 : least_count;
     // below[i]: the new centre goes at or before place i (an empty place counts)
     for (int i = 0; i < 4; i++) begin
-      below[i] = (count_before <= 3'(i)) || (retire_centre < least_confident[i]);
+      below[i] = (count_before <= 3'(i)) || (retire_centre < least[i]);
     end
-    next_confident = least_confident;
-    if (retire_confident) begin
-      for (int i = 0; i < 4; i++) begin
-        if (i > 0 && below[i - 1]) begin
-          next_confident[i] = least_confident[i - 1];
-        end else if (below[i]) begin
-          next_confident[i] = retire_centre;
-        end
+    next_least = least;
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0 && below[i - 1]) begin
+        next_least[i] = least[i - 1];
+      end else if (below[i]) begin
+        next_least[i] = retire_centre;
       end
-      next_count = (count_before == 3'd4) ? 3'd4 : count_before + 3'd1;
-    end else begin
-      next_count = count_before;
     end
-    anchor = next_confident[(next_count == 3'd0) ? 2'd0 : 2'(next_count - 3'd1)];
-    if (next_count == 3'd0) begin
-      need_offset = next_all;
-    end else if (next_all < anchor) begin
-      need_offset = anchor - 10'sd1;
+    // Used at segment 63, when all four places are filled.
+    if (next_least[0] < next_least[3]) begin
+      need_offset = next_least[3] - 10'sd1;
     end else begin
-      need_offset = anchor;
+      need_offset = next_least[3];
     end
     need = $signed({2'b00, row_index}) + 18'(need_offset);
   end
 
   always_ff @(posedge step_clk[STEP_OUTPUT]) begin
-    least_all <= next_all;
-    least_confident <= next_confident;
-    confident_count <= next_count;
+    least <= next_least;
+    least_count <= (count_before == 3'd4) ? 3'd4 : count_before + 3'd1;
     if (n_segment == 6'd63) begin
       retire_row <= need[17] ? 16'd0 : need[15:0];
     end
