@@ -326,11 +326,15 @@ def recentre_source(nearest, confident_above, left, above_one):
 def stripe_need(next_row, states):
     """The lowest row that row next_row keeps, from the row's new states."""
     needs = [next_row + ((predicted(state)[1] + 8) >> 4) - 1 for state in states]
-    # The anchor is the fourth-lowest need, so that up to three segments
-    # cannot hold the stripe back; any segment holds it one row below that.
-    ordered = sorted(needs)
-    anchor = ordered[3]
-    return anchor - 1 if ordered[0] < anchor else anchor
+    # The anchor is the fourth-lowest need over the segments that have not
+    # been low confidence for three rows or more, so that up to three
+    # segments cannot hold the stripe back; any segment holds it one row
+    # below the anchor. With fewer than four such segments, the lowest of all.
+    eligible = sorted(need for need, state in zip(needs, states) if state.low_count < 3)
+    if len(eligible) < 4:
+        return min(needs)
+    anchor = eligible[3]
+    return anchor - 1 if min(needs) < anchor else anchor
 
 
 def interpolated_shift(states, segment, offset, axis):

@@ -190,9 +190,14 @@ def test_stripe_need():
     assert hm.stripe_need(11, [away] * 3 + [level] * 61) == 9
     assert hm.stripe_need(11, [away.copy(confident=0)] * 3 + [level] * 61) == 9
     assert hm.stripe_need(11, [away] * 4 + [level] * 60) == 8
+    # Segments low for three rows or more don't count toward the anchor.
+    assert hm.stripe_need(11, [away.copy(confident=0, low_count=3)] * 8 + [level] * 56) == 9
+    assert hm.stripe_need(11, [away.copy(confident=0, low_count=2)] * 8 + [level] * 56) == 8
     # One segment a row up holds it; segments further down never move it.
     assert hm.stripe_need(11, [level.copy(pos_y=-16)] + [level] * 63) == 9
     assert hm.stripe_need(11, [level.copy(pos_y=64, confident=1)] * 60 + [level] * 4) == 10
+    # With fewer than four counted segments, the lowest need of all.
+    assert hm.stripe_need(11, [away.copy(low_count=7)] + [level.copy(low_count=7)] * 60 + [level] * 3) == 8
 
 
 def test_recentre_source():

@@ -867,34 +867,51 @@ module hreg_tracker (
     retire_centre <= search_centre(13'(n_pos[1]) + 13'(retire_drift));
   end
 
-  // The four lowest centres over the row's segments in ascending order, with
-  // their count (up to four). The anchor is the fourth-lowest, so that up to
-  // three segments cannot hold the stripe back; any segment holds it one row
-  // below the anchor.
+  // The lowest centre over all segments, and the four lowest in ascending
+  // order, with their count (up to four), over the segments that have not
+  // been low confidence for three rows or more. The anchor is the fourth of
+  // those, so that up to three segments cannot hold the stripe back, and
+  // any segment holds it one row below the anchor. With fewer than four
+  // such segments the stripe keeps the lowest centre of all.
+  logic signed [9:0]  least_all;
   logic signed [9:0]  least [4];
   logic [2:0]         least_count;
+  logic signed [9:0]  next_all;
   logic signed [9:0]  next_least [4];
   logic [2:0]         count_before;
+  logic [2:0]         next_count;
+  logic               eligible;
   logic [3:0]         below;
   logic signed [9:0]  need_offset;
   logic signed [17:0] need;
 
   always_comb begin
+    if (n_zero || retire_centre < least_all) begin
+      next_all = retire_centre;
+    end else begin
+      next_all = least_all;
+    end
+    eligible = n_low_count < 3'd3;
     count_before = n_zero ? 3'd0 : least_count;
     // below[i]: the new centre goes at or before place i (an empty place counts)
     for (int i = 0; i < 4; i++) begin
       below[i] = (count_before <= 3'(i)) || (retire_centre < least[i]);
     end
     next_least = least;
-    for (int i = 0; i < 4; i++) begin
-      if (i > 0 && below[i - 1]) begin
-        next_least[i] = least[i - 1];
-      end else if (below[i]) begin
-        next_least[i] = retire_centre;
+    next_count = count_before;
+    if (eligible) begin
+      for (int i = 0; i < 4; i++) begin
+        if (i > 0 && below[i - 1]) begin
+          next_least[i] = least[i - 1];
+        end else if (below[i]) begin
+          next_least[i] = retire_centre;
+        end
       end
+      next_count = (count_before == 3'd4) ? 3'd4 : count_before + 3'd1;
     end
-    // Used at segment 63, when all four places are filled.
-    if (next_least[0] < next_least[3]) begin
+    if (next_count != 3'd4) begin
+      need_offset = next_all;
+    end else if (next_all < next_least[3]) begin
       need_offset = next_least[3] - 10'sd1;
     end else begin
       need_offset = next_least[3];
@@ -903,8 +920,9 @@ module hreg_tracker (
   end
 
   always_ff @(posedge step_clk[STEP_OUTPUT]) begin
+    least_all <= next_all;
     least <= next_least;
-    least_count <= (count_before == 3'd4) ? 3'd4 : count_before + 3'd1;
+    least_count <= next_count;
     if (n_segment == 6'd63) begin
       retire_row <= need[17] ? 16'd0 : need[15:0];
     end
