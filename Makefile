@@ -35,7 +35,7 @@ CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json 
 .PHONY: cts grt route gds signoff
 .PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
-.PHONY: test model-test cases-check band-scenes unit-regs bench
+.PHONY: test model-test cases-check band-scenes knot-scenes unit-regs bench
 .PHONY: kit test-banned-cells eco
 
 # FLOW STAGES
@@ -267,7 +267,17 @@ band-scenes:
 	python3 model/band_scenes.py --width 13 --scenes 150 --jobs $(NUM_CORES) >> build/band-scenes.log
 	cat build/band-scenes.log
 
-test: model-test cases-check band-scenes unit-regs bench
+# Random scenes on value noise, whose vertical gradient vanishes every fifth
+# row, at W = 7 and 13: 150 static scenes at contrast 30 to 100 and 0.3 to 0.5
+# row, and 50 drifting half a row per row; fails when any segment is not
+# resident in any row or the field is lost (model/knot_scenes.py).
+knot-scenes:
+	mkdir -p build
+	python3 model/knot_scenes.py --width 7 --scenes 150 --drift-scenes 50 --jobs $(NUM_CORES) > build/knot-scenes.log
+	python3 model/knot_scenes.py --width 13 --scenes 150 --drift-scenes 50 --jobs $(NUM_CORES) >> build/knot-scenes.log
+	cat build/knot-scenes.log
+
+test: model-test cases-check band-scenes knot-scenes unit-regs bench
 
 # CI
 ci: test ci-flow

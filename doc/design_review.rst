@@ -97,25 +97,47 @@ it. Bench runs are named by their ``+case=`` argument.
        against a horizontal curvature of about 2,600, it stepped a row up in
        every row as a confident segment, and most of the field fell behind
        and re-centred onto its track. The zero row above the image also gave
-       a confident half-row measurement in a run's first row.
+       a confident half-row measurement in a run's first row. Rating the
+       vertical axis on its own then made a second failure common: on a
+       reference whose vertical gradient vanishes every few rows (value
+       noise with knots five rows apart, W = 7 or 13, contrast 30 to 100, a
+       static shift near half a row, reset values), most segments were low
+       confidence in such a row, yet took the whole-row step of a column
+       without a vertex with a gain near 0.4; retirement followed the few
+       confident segments, so segments close to the truth lost their rows;
+       and a lost group that started at segment 0 re-centred on itself and
+       kept a drift that the rounded-down drift step never unlearnt. Whole
+       rows of segments were lost, and at low contrast the field.
      - serious
-     - Only confident segments hold back retirement (all when none is); a
-       segment left behind is not resident, flagged and re-centred; segment
-       0 re-centres on segment 1's row-above state. A tie on an axis without
-       structure carries no measurement, so that axis takes a gain of 0, and
-       a segment without a vertical measurement is low confidence. The
-       vertical axis has its own confidence (its curvature or slope on the
-       horizontal curvature's scale), the measurement's confidence is the
-       lower of the two axes' and sets the vertical measurement noise, and a
-       window whose top row lies above the image measures no vertical shift
-       (plan, Measurement).
+     - A tie on an axis without structure carries no measurement, so that
+       axis takes a gain of 0, and a segment without a vertical measurement
+       is low confidence. The vertical axis has its own confidence (its
+       curvature or slope on the horizontal curvature's scale); the
+       measurement's confidence is the lower of the two axes' and sets the
+       vertical measurement noise, and the vertical axis takes a gain only
+       when its own confidence reaches the threshold, so a segment without
+       vertical gradient coasts on its state. A window whose top row lies
+       above the image measures no vertical shift. The drift step is
+       rounded, so a small drift decays once the position stays. The stripe
+       follows the fourth-lowest need over the segments that have not been
+       low confidence for three rows or more, and keeps one row below it, so
+       up to three segments that fall behind, and any that have lost their
+       structure, don't hold it back, and segments that run ahead never move
+       it; a
+       segment left behind is not resident, flagged and re-centred on the
+       nearest confident segment to its left, else on the row above's last
+       confident segment (plan, Measurement, Tracker update, Retirement).
      - ``lost_segment`` (run 1 a dark margin, run 2 a grey margin and a band
-       of vertical lines, run 3 a segment at the edge of a band, the last
-       two at the reset values; the case generator rejects a case in which a
-       segment clear of the band is flagged). In the model of c7155ec,
-       ``model/band_scenes.py`` loses the field in none of 150 random band
-       scenes at W = 7 and none at W = 13, where the earlier rule lost it in
-       4 and 5.
+       of vertical lines, run 3 a segment at the edge of a band, run 4 a
+       static scene on value noise of contrast 70 at +0.5 row over 40 rows,
+       the last three at the reset values; the case generator rejects a
+       case in which a segment clear of the band is flagged in runs 2 and 3,
+       or any segment is not resident in run 4, and rejects it under the
+       model of c7155ec). ``make band-scenes``: 150 random band scenes at
+       each of W = 7 and 13, none loses the field. ``make knot-scenes``: 200
+       random value-noise scenes at each of W = 7 and 13 (150 static, 50
+       drifting half a row per row), none loses a segment; the model of
+       c7155ec fails 164 of them at W = 7.
    * - 10
      - Second review, case 2: the DMA's held first word of the next run was
        taken as a row of the old run, or the new row 0 was flushed by the

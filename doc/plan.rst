@@ -232,9 +232,11 @@ confidence is ``conf = min(conf_h, conf_v)`` for a valid measurement, 0
 otherwise. A segment whose window holds lines that run down the web beside a
 few textured pixels has a horizontal curvature in the thousands and SADs
 that differ by a few tens between rows; its ``conf_v``, and so its ``conf``,
-stays low, so it neither takes a confident vertical step nor holds the
-stripe back. The measurement is *low confidence* when it is invalid, when
-``conf < CONF.threshold`` or when its vertical axis carries no measurement.
+stays low, so it takes no vertical step. So does a segment in a row where
+the reference has almost no vertical gradient, such as a line of text
+across the middle of its letters. The measurement is *low confidence* when
+it is invalid, when ``conf < CONF.threshold`` or when its vertical axis
+carries no measurement.
 
 Tracker update
 --------------
@@ -252,28 +254,41 @@ first beat.
    ``g`` the left-neighbour gain (Q0.8):
    ``prior = sat(pred + ((g (N[s-1].pos - pred)) >>> 8))`` and
    ``prior_v = pv + ((g (N[s-1].var - pv)) >>> 8)``.
-3. Gain. For a valid measurement on an axis that carries one:
+3. Gain. For a valid measurement on an axis that carries one, and on the
+   y axis only when ``conf_v >= CONF.threshold``:
    ``R = MEAS_NOISE`` entry number ``conf_h >> 6`` on the x axis and
    ``conf >> 6`` on the y axis,
    ``S = min(255, prior_v + R)``, with ``S = 1`` when that sum is 0;
    ``RECIP(S) = min(65535, 65536 / S)`` (integer division);
    ``K = min(256, (prior_v * RECIP(S) + 128) >> 8)``, a Q0.8 gain. Otherwise
-   ``K = 0``, and the axis moves by its prediction and prior alone.
+   ``K = 0``, and the axis moves by its prediction and prior alone: a
+   segment whose window has no vertical gradient for a row coasts on its
+   state and keeps its rows.
 4. State: ``pos = sat(prior + ((K (m - prior)) >>> 8))`` and
    ``var = prior_v - ((K prior_v) >> 8)``.
 5. Drift, with ``gd`` the drift gain (Q0.8):
-   ``drift = sat(A.drift + ((gd ((pos - A.pos) - A.drift)) >>> 8))``.
+   ``drift = sat(A.drift + ((gd ((pos - A.pos) - A.drift) + 128) >>> 8))``.
+   The step is rounded, so that a small drift of either sign decays once
+   the position stays; a coasting segment then keeps its place.
 6. Confidence count: ``low_count = min(7, A.low_count + 1)`` for a low
    confidence measurement, else 0; ``confident`` is the opposite of low
    confidence.
 7. Re-centring. The segment is re-centred when it is not resident, or when
    ``CONF.recentre_rows`` is not zero and ``low_count >= CONF.recentre_rows``.
-   A re-centred segment ``s > 0`` takes ``pos`` and ``drift`` of ``N[s-1]`` on
-   both axes. Segment 0 takes the prediction of segment 1,
-   ``sat(A1.pos + A1.drift)``, and ``A1.drift`` on both axes, where ``A1`` is
-   segment 1's row-above state. In both cases ``var`` is the initial variance,
-   ``low_count`` is 0 and ``confident`` is 0, and the segment is counted in
-   ``RECENTRED``.
+   A re-centred segment takes, on both axes, the first of:
+
+   * ``pos`` and ``drift`` of the nearest segment to its left in this row
+     whose new state is ``confident``;
+   * the prediction ``sat(C.pos + C.drift)`` and ``C.drift`` of ``C``, the
+     last segment of the row above whose state was ``confident`` (not in a
+     run's first row);
+   * ``pos`` and ``drift`` of ``N[s-1]`` for ``s > 0``; for segment 0 the
+     prediction of segment 1, ``sat(A1.pos + A1.drift)``, and ``A1.drift``,
+     where ``A1`` is segment 1's row-above state.
+
+   So a lost group that starts at segment 0 re-centres on the field, not on
+   itself. In every case ``var`` is the initial variance, ``low_count`` is 0
+   and ``confident`` is 0, and the segment is counted in ``RECENTRED``.
 
 Steps 2 to 4 form the recurrence: the new position and variance of segment
 ``s`` feed the prior of segment ``s+1`` eight cycles later.
@@ -295,16 +310,24 @@ row ``n`` only while ``n < base + 8``.
 Retirement. Once segment 63 of row ``k`` has been updated, the block knows
 the rows that row ``k+1`` will need: segment ``s`` needs rows ``k + 1 + v' - 1``
 upwards, where ``v'`` is the rounded prediction from its new state. Let
-``need`` be the lowest of these over the segments whose new state is
-``confident``, or over all segments when none is. Then
-``base = max(base, need)``. Rows below ``base`` are retired and their banks
-may be refilled. A segment whose state is not confident does not hold the
-stripe back. If it falls behind, it is not resident in a later row and is
-re-centred there.
+``anchor`` be the fourth-lowest of these over the segments whose new
+``low_count`` is below 3 (confident segments, and segments low for one or
+two rows, as in a row without vertical gradient). Then
+``need = anchor - 1`` when any segment needs a row below ``anchor``, else
+``need = anchor``; with fewer than four such segments, ``need`` is the
+lowest over all segments. ``base = max(base, need)``. Rows below ``base``
+are retired and their banks may be refilled. Every segment within one row
+of the anchor keeps its rows, confident or not, so a rounding that splits
+the segments between two rows loses none of them. Up to three segments that
+fall further behind, and any number that have been low confidence for three
+rows or more, do not hold the stripe back; they are not resident in a later
+row and are re-centred there. Segments further down never move ``base``,
+so a few segments that run ahead can't retire the others' rows.
 
 Vertical tracking follows from this. The stripe holds three rows of search,
 one row of advance for the next scan row and one bank being filled, so the
-vertical spread of the shift across one row may be three rows. The fill
+vertical spread of the shift across one row may be three rows, or two while
+a segment a row behind the anchor holds the stripe. The fill
 bandwidth of one word a cycle supplies 1.5 rows of 256 words per 544-cycle
 row period, which bounds the steady vertical drift at half a row per row.
 
