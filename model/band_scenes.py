@@ -18,22 +18,12 @@ count, and exits 1 if any scene loses the field.
 scenes through another version of the model.
 """
 import argparse
-import importlib
 import multiprocessing
-import pathlib
 import random
 import sys
 
-HERE = pathlib.Path(__file__).resolve().parent
+from scene_models import load
 
-
-def load(model_dir):
-    sys.path.insert(0, str(HERE))
-    if model_dir:
-        sys.path.insert(0, model_dir)
-    hm = importlib.import_module("huallaga_model")
-    gc = importlib.import_module("generate_cases")
-    return hm, gc
 
 
 def scenes(width, count):

@@ -22,23 +22,13 @@ such scene and a count, and exits 1 if any scene fails.
 scenes through another version of the model.
 """
 import argparse
-import importlib
 import multiprocessing
-import pathlib
 import random
 import sys
 
-HERE = pathlib.Path(__file__).resolve().parent
+from scene_models import load
+
 ROWS = 40
-
-
-def load(model_dir):
-    sys.path.insert(0, str(HERE))
-    if model_dir:
-        sys.path.insert(0, model_dir)
-    hm = importlib.import_module("huallaga_model")
-    gc = importlib.import_module("generate_cases")
-    return hm, gc
 
 
 def scenes(width, count, drift_count):
