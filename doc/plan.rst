@@ -511,8 +511,8 @@ Size
 
 The requirements give about 31,000 placed cells. The block misses that
 figure by about three times at W = 7, the smallest width they accept: the
-flow synthesizes 59,361 logic cells (c7155ec), and its layout of c7155ec
-places 92,938 cells, fill cells left out. The size follows from the architecture.
+flow synthesizes 59,670 logic cells (0b5ed82), and its layout of 0b5ed82
+places 94,189 cells, fill cells left out. The size follows from the architecture.
 Every segment keeps its three window rows in flip-flops and computes all
 3 x W SADs in one pass, so the window store and the SAD array alone come to
 28,338 cells and 9,695 flip-flops in the table below. Scan, tie cells and
@@ -640,7 +640,7 @@ had the earlier row select, came to 58,829 logic cells and 14,030 flip-flops.
 
 The limits carry the requirements' 31,000 cells. The size check of sign-off
 allows 1.5 times that, 46,500 cells without buffers and ties, so it fails on
-the flow's 59,361 (c7155ec). The miss stands in ``signoff/pending`` for both levels,
+the flow's 59,670 (0b5ed82). The miss stands in ``signoff/pending`` for both levels,
 and the block is not signed off while it does.
 
 Placement adds a tie cell for every constant pin and a buffer at every port.

@@ -73,3 +73,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-27-vertical-confidence,detailed placement (main level),0.242,0.000,,,,
 2026-12-27-vertical-confidence,global route (main level; after the stage's repair),0.043,,,0,,
 2026-12-27-vertical-confidence,sign-off (main level),0.213,,0.051,,0,
+2026-12-27-value-noise-tracking,detailed placement (main level),-0.562,-1.309,,,,
+2026-12-27-value-noise-tracking,global route (main level; after the stage's repair),-0.54,-8.81,,0,,
+2026-12-27-value-noise-tracking,sign-off (main level),-0.111,-0.331,0.052,,0,
