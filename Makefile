@@ -35,7 +35,7 @@ CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json 
 .PHONY: cts grt route gds signoff
 .PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
-.PHONY: test model-test cases-check band-scenes knot-scenes unit-regs bench
+.PHONY: test model-test cases-check band-scenes knot-scenes edge-scenes unit-regs bench
 .PHONY: kit test-banned-cells eco
 
 # FLOW STAGES
@@ -277,7 +277,16 @@ knot-scenes:
 	python3 model/knot_scenes.py --width 13 --scenes 150 --drift-scenes 50 --jobs $(NUM_CORES) >> build/knot-scenes.log
 	cat build/knot-scenes.log
 
-test: model-test cases-check band-scenes knot-scenes unit-regs bench
+# The same scenes with the texture continued past the reference's edges, as a
+# printed web continues: every segment but the edge segment must stay resident
+# and on its track.
+edge-scenes:
+	mkdir -p build
+	python3 model/knot_scenes.py --continued --width 7 --scenes 150 --drift-scenes 50 --jobs $(NUM_CORES) > build/edge-scenes.log
+	python3 model/knot_scenes.py --continued --width 13 --scenes 150 --drift-scenes 50 --jobs $(NUM_CORES) >> build/edge-scenes.log
+	cat build/edge-scenes.log
+
+test: model-test cases-check band-scenes knot-scenes edge-scenes unit-regs bench
 
 # CI
 ci: test ci-flow

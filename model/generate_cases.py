@@ -53,8 +53,8 @@ def texture(seed, rows, blank_columns=0, blank_level=235):
     return [bytearray(line.tobytes()) for line in stretched]
 
 
-def value_noise(seed, rows, contrast, layers=((5, 1.0),)):
-    """Value noise, rows x 2048, as a list of bytearrays.
+def value_noise(seed, rows, contrast, layers=((5, 1.0),), width=hm.ROW_PIXELS):
+    """Value noise, rows x width (2048 unless given), as a list of bytearrays.
 
     Each layer has knots `spacing` pixels and rows apart, each with a random
     level in [0, 1); a pixel joins its four knots bilinearly with the
@@ -64,11 +64,11 @@ def value_noise(seed, rows, contrast, layers=((5, 1.0),)):
     so every knot row has almost no vertical gradient.
     """
     generator = numpy.random.default_rng(seed)
-    total = numpy.zeros((rows, hm.ROW_PIXELS))
+    total = numpy.zeros((rows, width))
     for spacing, weight in layers:
-        knots = generator.random((rows // spacing + 2, hm.ROW_PIXELS // spacing + 2))
+        knots = generator.random((rows // spacing + 2, width // spacing + 2))
         y = numpy.arange(rows) / spacing
-        x = numpy.arange(hm.ROW_PIXELS) / spacing
+        x = numpy.arange(width) / spacing
         knot_y = y.astype(int)
         knot_x = x.astype(int)
         weight_y = (3 - 2 * (y - knot_y)) * (y - knot_y) ** 2
@@ -88,7 +88,7 @@ def sample(image, row_position, pixel_position):
     fraction_x = pixel_position & 255
 
     def at(y, x):
-        if 0 <= y < len(image) and 0 <= x < hm.ROW_PIXELS:
+        if 0 <= y < len(image) and 0 <= x < len(image[y]):
             return image[y][x]
         return 0
 
@@ -97,12 +97,17 @@ def sample(image, row_position, pixel_position):
     return (top * (256 - fraction_y) + bottom * fraction_y + 32768) >> 16
 
 
-def scan_row(image, row, shift, generator, noise=2):
-    """Scan row `row` seen through shift(pixel) -> (dx, dy) in pixels and rows."""
+def scan_row(image, row, shift, generator, noise=2, offset=0):
+    """Scan row `row` seen through shift(pixel) -> (dx, dy) in pixels and rows.
+
+    Scan pixel p samples image pixel p + offset + dx, so a wider image with
+    the reference at pixels offset to offset + 2047 shows the camera the
+    texture beyond the reference's edges.
+    """
     pixels = bytearray(hm.ROW_PIXELS)
     for pixel in range(hm.ROW_PIXELS):
         shift_x, shift_y = shift(pixel)
-        value = sample(image, 256 * row + round(256 * shift_y), 256 * pixel + round(256 * shift_x))
+        value = sample(image, 256 * row + round(256 * shift_y), 256 * (pixel + offset) + round(256 * shift_x))
         value += generator.randrange(2 * noise + 1) - noise if noise else 0
         pixels[pixel] = 0 if value < 0 else 255 if value > 255 else value
     return pixels
@@ -362,12 +367,12 @@ def steady(offset_x, drift_x, offset_y, drift_y, bow=0.0):
     return for_row
 
 
-def rows_at(case, image, starts, truth, first_sof=True, first_row=0, noise=2):
+def rows_at(case, image, starts, truth, first_sof=True, first_row=0, noise=2, offset=0):
     last = None
     for index, start in enumerate(starts):
         k = first_row + index
         shift = truth(k)
-        pixels = scan_row(image, k, shift, case.generator, noise)
+        pixels = scan_row(image, k, shift, case.generator, noise, offset)
         last = case.row(start, pixels, sof=first_sof and index == 0, truth=shift)
     return last
 

@@ -307,9 +307,10 @@ def predicted(state):
 def recentre_source(nearest, confident_above, left, above_one):
     """Position and drift (x, then y) that a re-centred segment takes.
 
-    nearest is the new state of the nearest confident segment to its left
-    in this row, confident_above the last confident segment's state in the
-    row above (None in a run's first row), left the left neighbour's new
+    nearest is the new state of the nearest source to its left in this row,
+    confident_above the last source's state in the row above (None in a
+    run's first row; a source is a confident segment whose window lies
+    within the row), left the left neighbour's new
     state (None for segment 0) and above_one segment 1's row-above state.
     """
     if nearest is not None:
@@ -790,7 +791,9 @@ class Block:
                                  self.init_state.var_y, 0, 0)
             self.count(REG_RECENTRED, work["start"] + SEGMENT_BEATS * segment + UPDATE_COUNT_CYCLE)
         states.append(state)
-        if state.confident:
+        # A window that reaches past the row's first or last word reads zero
+        # words there, so its segment may be confident while wrong: no source.
+        if state.confident and 0 <= first_word <= ROW_WORDS - self.words:
             work["nearest"] = state
         if segment == SEGMENTS - 1:
             self.confident_above = work["nearest"]

@@ -54,8 +54,9 @@ module hreg_ref_fill (
   logic        below_limit;
   logic        below_limit_after;
   logic        limit_taken;
-  logic        ready_idle;
-  logic        ready_taken;
+  logic        ready_idle;        // ready_next without a word offered
+  logic        ready_word;        // with a word offered, not a ref_sof word
+  logic        ready_sof;         // with a ref_sof word offered
   logic        ready_next;
 
   assign transfer = ref_valid & accepting;
@@ -95,12 +96,26 @@ module hreg_ref_fill (
                            | (retire_valid & (room_retire[16] | (room_retire[15:0] < 16'd7)));
   assign limit_taken = word_last ? below_limit_after : below_limit;
 
-  // Both outcomes are prepared from the state and ref_sof, so ref_valid
-  // arrives late and only selects between them.
-  assign ready_idle = fill_active & (seeking | (~holding & below_limit));
-  assign ready_taken = fill_active & ((seeking & (~ref_sof | (~holding & below_limit)))
-                                    | (~seeking & ~holding & ~ref_sof & limit_taken));
-  assign ready_next = run_start | (transfer ? ready_taken : ready_idle);
+  // The outcomes for each value of ref_valid and ref_sof are prepared from
+  // the state, and the two ports only select among them, in a kit
+  // multiplexer that synthesis cannot merge into the limit comparisons.
+  // The ports arrive late in the cycle, and the comparisons' inputs come
+  // from the band.
+  assign ready_idle = run_start | (fill_active & (seeking | (~holding & below_limit)));
+  assign ready_word = run_start | (accepting ? fill_active & (seeking | (~holding & limit_taken))
+                                             : fill_active & (seeking | (~holding & below_limit)));
+  assign ready_sof = run_start | (accepting ? fill_active & seeking & ~holding & below_limit
+                                            : fill_active & (seeking | (~holding & below_limit)));
+
+  sg13g2_mux4_1 u_ready_select (
+    .A0 (ready_idle),
+    .A1 (ready_idle),
+    .A2 (ready_word),
+    .A3 (ready_sof),
+    .S0 (ref_sof),
+    .S1 (ref_valid),
+    .X  (ready_next)
+  );
 
   // FILL STATE
   // ref_ready drives only its port and the copy carries the internal load.

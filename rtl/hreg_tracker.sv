@@ -15,6 +15,7 @@ module hreg_tracker (
   input  logic               seg_meta_valid,
   input  logic               seg_resident,
   input  logic               seg_top_in_image,
+  input  logic               seg_in_row,
   input  logic               meas_strobe,
   input  logic               meas_edge,
   input  logic signed [8:0]  meas_dx16,
@@ -315,11 +316,13 @@ module hreg_tracker (
   // RESIDENCY
   logic [3:0] resident;
   logic [3:0] top_in_image;
+  logic [3:0] in_row;
 
   always_ff @(posedge clk) begin
     if (seg_meta_valid) begin
       resident[row_cycle[4:3]] <= seg_resident;
       top_in_image[row_cycle[4:3]] <= seg_top_in_image;
+      in_row[row_cycle[4:3]] <= seg_in_row;
     end
   end
 
@@ -418,6 +421,7 @@ module hreg_tracker (
   logic       m_low;
   logic [2:0] m_low_count;
   logic       m_recentre;
+  logic       m_in_row;
 
   assign sample_resident = resident[a_segment[1:0]];
   assign sample_valid = sample_resident && !meas_edge;
@@ -438,6 +442,7 @@ module hreg_tracker (
     m_low <= sample_low;
     m_low_count <= sample_low_count;
     m_recentre <= !sample_resident || (recentre_limit != 3'd0 && sample_low_count >= recentre_limit);
+    m_in_row <= in_row[a_segment[1:0]];
   end
 
   // AXIS STATE
@@ -638,9 +643,10 @@ module hreg_tracker (
   assign state_axis = step[STEP_STATE];
   assign kalman_sum = 15'(prior_now) + 15'($signed(gain_result[22:8]));
   assign kalman_pos = saturate_position(24'(kalman_sum));
-  // A re-centred segment takes the nearest confident segment to its left in
-  // this row, else the last confident segment of the row above, predicted;
-  // else its left neighbour, or for segment 0 segment 1's prediction.
+  // A re-centred segment takes the nearest source to its left in this row,
+  // else the row above's last source, predicted; else its left neighbour,
+  // or for segment 0 segment 1's prediction. A source is a confident
+  // segment whose window lies within the row.
   always_comb begin
     if (nearest_valid) begin
       recentre_pos = nearest_pos[state_axis];
@@ -696,6 +702,7 @@ module hreg_tracker (
   logic       n_zero;
   logic [2:0] n_low_count;
   logic       n_confident;
+  logic       n_source;           // confident, with its whole window within the row
   logic [4:0] n_flags;
   logic [7:0] n_conf;
 
@@ -704,6 +711,7 @@ module hreg_tracker (
     n_zero <= a_zero;
     n_low_count <= m_recentre ? 3'd0 : m_low_count;
     n_confident <= !m_low && !m_recentre;
+    n_source <= !m_low && !m_recentre && m_in_row;
     n_flags <= {a_corrected, a_uncorrectable, m_recentre, m_low, !m_resident};
     n_conf <= m_conf;
   end
@@ -806,11 +814,13 @@ module hreg_tracker (
   // taken at its write request, eight cycles before the next segment's
   // state step. At a row's start it becomes the row above's last confident
   // segment, whose prediction is formed then; a run's first row has none.
+  // A segment whose window reaches past the row's first or last word reads
+  // zero words there and may be confident while wrong, so it is no source.
   logic        nearest_load;
   logic        nearest_clk;
   logic [54:0] nearest_word;
 
-  assign nearest_load = step[STEP_WRITE] && n_confident;
+  assign nearest_load = step[STEP_WRITE] && n_source;
 
   hreg_clock_gate u_nearest_gate (
     .clk         (clk),
@@ -882,8 +892,6 @@ module hreg_tracker (
   logic [2:0]         next_count;
   logic               eligible;
   logic [3:0]         below;
-  logic signed [9:0]  need_offset;
-  logic signed [17:0] need;
 
   always_comb begin
     if (n_zero || retire_centre < least_all) begin
@@ -909,14 +917,55 @@ module hreg_tracker (
       end
       next_count = (count_before == 3'd4) ? 3'd4 : count_before + 3'd1;
     end
-    if (next_count != 3'd4) begin
-      need_offset = next_all;
-    end else if (next_all < next_least[3]) begin
-      need_offset = next_least[3] - 10'sd1;
-    end else begin
-      need_offset = next_least[3];
+  end
+
+  // The row that the stripe keeps: the row index plus next_all with fewer
+  // than four places filled, else plus the new fourth place, one row less
+  // when next_all lies below it. The fourth place is least[2], the new
+  // centre or least[3], and next_all the new centre or least_all, so every
+  // sum and every comparison is formed from registers side by side and the
+  // comparisons only select among the sums.
+  logic               take_centre;        // next_all is the new centre
+  logic               full;               // four places filled after this segment
+  logic               fourth_shift;       // the fourth place takes least[2]
+  logic               fourth_centre;      // the fourth place takes the new centre
+  logic               all_lower;          // next_all < the new fourth place
+  logic signed [17:0] row_wide;
+  logic signed [17:0] sum_centre [2];     // index 1: one row less
+  logic signed [17:0] sum_all;
+  logic signed [17:0] sum_second [2];
+  logic signed [17:0] sum_third [2];
+  logic signed [17:0] need;
+
+  assign row_wide = $signed({2'b00, row_index});
+
+  always_comb begin
+    take_centre = n_zero || retire_centre < least_all;
+    full = count_before == 3'd4 || (eligible && count_before == 3'd3);
+    fourth_shift = eligible && below[2];
+    fourth_centre = eligible && !below[2] && below[3];
+    for (int less = 0; less < 2; less++) begin
+      sum_centre[less] = row_wide + 18'(retire_centre) - 18'(less);
+      sum_second[less] = row_wide + 18'(least[2]) - 18'(less);
+      sum_third[less] = row_wide + 18'(least[3]) - 18'(less);
     end
-    need = $signed({2'b00, row_index}) + 18'(need_offset);
+    sum_all = row_wide + 18'(least_all);
+    if (take_centre) begin
+      all_lower = fourth_shift ? (retire_centre < least[2])
+                : fourth_centre ? 1'b0 : (retire_centre < least[3]);
+    end else begin
+      all_lower = fourth_shift ? (least_all < least[2])
+                : fourth_centre ? (least_all < retire_centre) : (least_all < least[3]);
+    end
+    if (!full) begin
+      need = take_centre ? sum_centre[0] : sum_all;
+    end else if (fourth_shift) begin
+      need = sum_second[all_lower];
+    end else if (fourth_centre) begin
+      need = sum_centre[all_lower];
+    end else begin
+      need = sum_third[all_lower];
+    end
   end
 
   always_ff @(posedge step_clk[STEP_OUTPUT]) begin

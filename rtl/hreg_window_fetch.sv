@@ -27,6 +27,7 @@ module hreg_window_fetch #(
   output logic               seg_meta_valid,
   output logic               seg_resident,
   output logic               seg_top_in_image, // the window's top row is not above the image
+  output logic               seg_in_row,       // every word of the window lies within the row
   output logic signed [10:0] seg_w0,
   output logic signed [9:0]  seg_v,
   output logic [2:0]         seg_slot,
@@ -208,6 +209,7 @@ module hreg_window_fetch #(
       seg_meta_valid <= 1'b0;
       seg_resident <= 1'b0;
       seg_top_in_image <= 1'b0;
+      seg_in_row <= 1'b0;
       seg_w0 <= '0;
       seg_v <= '0;
       seg_slot <= '0;
@@ -218,6 +220,7 @@ module hreg_window_fetch #(
       if (fetch_start) begin
         seg_resident <= resident;
         seg_top_in_image <= rows_in_image[0];
+        seg_in_row <= (first_word >= 11'sd0) && (first_word <= $signed(11'(256 - NW)));
         seg_w0 <= first_word;
         seg_v <= pred_v;
         seg_slot <= slot_now;

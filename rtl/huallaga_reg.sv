@@ -242,6 +242,7 @@ module huallaga_reg #(
   logic               seg_meta_valid;
   logic               seg_resident;
   logic               seg_top_in_image;
+  logic               seg_in_row;
   logic signed [10:0] seg_w0;
   logic signed [9:0]  seg_v;
   logic [2:0]         seg_slot;
@@ -270,6 +271,7 @@ module huallaga_reg #(
     .seg_meta_valid     (seg_meta_valid),
     .seg_resident       (seg_resident),
     .seg_top_in_image   (seg_top_in_image),
+    .seg_in_row         (seg_in_row),
     .seg_w0             (seg_w0),
     .seg_v              (seg_v),
     .seg_slot           (seg_slot),
@@ -395,6 +397,7 @@ module huallaga_reg #(
     .seg_meta_valid      (seg_meta_valid),
     .seg_resident        (seg_resident),
     .seg_top_in_image    (seg_top_in_image),
+    .seg_in_row          (seg_in_row),
     .meas_strobe         (meas_strobe),
     .meas_edge           (meas_edge),
     .meas_dx16           (meas_dx16),
