@@ -107,7 +107,15 @@ it. Bench runs are named by their ``+case=`` argument.
        confident segments, so segments close to the truth lost their rows;
        and a lost group that started at segment 0 re-centred on itself and
        kept a drift that the rounded-down drift step never unlearnt. Whole
-       rows of segments were lost, and at low contrast the field.
+       rows of segments were lost, and at low contrast the field. With that
+       mended, a printed web whose texture continues past the reference's
+       edges (W = 13, contrast about 30, a static shift of 2.5 to 4.5
+       pixels) put on-track segments off track: in a row where only the edge
+       segment that the web moves towards was confident, whose window reads
+       zero words past the row, up to seventeen segments that had been low
+       confidence for three rows re-centred on its wrong state (mean error
+       0.28 to 1.18 pixels in one row), and in other scenes segments near
+       the edge lost residency.
      - serious
      - A tie on an axis without structure carries no measurement, so that
        axis takes a gain of 0, and a segment without a vertical measurement
@@ -125,8 +133,10 @@ it. Bench runs are named by their ``+case=`` argument.
        structure, don't hold it back, and segments that run ahead never move
        it; a
        segment left behind is not resident, flagged and re-centred on the
-       nearest confident segment to its left, else on the row above's last
-       confident segment (plan, Measurement, Tracker update, Retirement).
+       nearest source to its left, else on the row above's last source. A
+       source is a confident segment whose search window lies within the
+       row, so an edge segment's error stays its own (plan, Measurement,
+       Tracker update, Retirement).
      - ``lost_segment`` (run 1 a dark margin, run 2 a grey margin and a band
        of vertical lines, run 3 a segment at the edge of a band, run 4 a
        static scene on value noise of contrast 70 at +0.5 row over 40 rows,
@@ -137,7 +147,11 @@ it. Bench runs are named by their ``+case=`` argument.
        each of W = 7 and 13, none loses the field. ``make knot-scenes``: 200
        random value-noise scenes at each of W = 7 and 13 (150 static, 50
        drifting half a row per row), none loses a segment; the model of
-       c7155ec fails 164 of them at W = 7.
+       c7155ec fails 164 of them at W = 7. ``make edge-scenes``: the same
+       scenes with the texture continued past the reference's edges; no
+       segment but the edge segment is lost or off track (mean error over
+       one pixel or row from row 10) at W = 7 or 13, where the model of
+       0b5ed82 fails 6 of 200 at W = 13.
    * - 10
      - Second review, case 2: the DMA's held first word of the next run was
        taken as a row of the old run, or the new row 0 was flushed by the

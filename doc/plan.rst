@@ -275,19 +275,22 @@ first beat.
    confidence.
 7. Re-centring. The segment is re-centred when it is not resident, or when
    ``CONF.recentre_rows`` is not zero and ``low_count >= CONF.recentre_rows``.
-   A re-centred segment takes, on both axes, the first of:
+   A *source* is a segment whose new state is ``confident`` and whose
+   search window lies within the row: first word ``w0 >= 0`` and
+   ``w0 + NW - 1 <= 255`` (Search window). A window that reaches past the
+   row reads zero words there, so its segment may be confident while
+   wrong; at the edge that the web moves towards this is the rule, not the
+   exception. A re-centred segment takes, on both axes, the first of:
 
-   * ``pos`` and ``drift`` of the nearest segment to its left in this row
-     whose new state is ``confident``;
+   * ``pos`` and ``drift`` of the nearest source to its left in this row;
    * the prediction ``sat(C.pos + C.drift)`` and ``C.drift`` of ``C``, the
-     last segment of the row above whose state was ``confident`` (not in a
-     run's first row);
+     last source of the row above (not in a run's first row);
    * ``pos`` and ``drift`` of ``N[s-1]`` for ``s > 0``; for segment 0 the
      prediction of segment 1, ``sat(A1.pos + A1.drift)``, and ``A1.drift``,
      where ``A1`` is segment 1's row-above state.
 
    So a lost group that starts at segment 0 re-centres on the field, not on
-   itself. In every case ``var`` is the initial variance, ``low_count`` is 0
+   itself, and an edge segment's error stays its own. In every case ``var`` is the initial variance, ``low_count`` is 0
    and ``confident`` is 0, and the segment is counted in ``RECENTRED``.
 
 Steps 2 to 4 form the recurrence: the new position and variance of segment

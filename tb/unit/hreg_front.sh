@@ -13,6 +13,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$root/tb/unit/hreg_front_icg.sv" \
+  "$root/tb/unit/sg13g2_mux4_1.sv" \
   "$root/rtl/hreg_clock_gate.sv" \
   "$root/rtl/hreg_sram_bank.sv" \
   "$root/rtl/hreg_cam_in.sv" \
