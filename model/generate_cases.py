@@ -137,7 +137,7 @@ class Case:
         self.base_reached = None         # lowest stripe base that the run must reach
         self.timed_run_start = False     # a first row comes in the cycle after its run start
         self.structureless = []          # (first and last row start, segments that alone may be flagged)
-        self.resident = []               # (first and last row start) in which every segment stays resident
+        self.resident = []               # (first and last row start, exempt segments): every other segment stays resident
 
     # camera
     def row(self, start, pixels, sof=False, invalid=(), extra_sol=(), truth=None, length=hm.ROW_BEATS):
@@ -256,9 +256,10 @@ def evaluate(case):
             if first <= record.start <= last and not flagged <= segments:
                 raise CaseError(f"{case.name}: row {record.run_row} flags segments {sorted(flagged - segments)}, "
                                 f"which have structure")
-    for first, last in case.resident:
+    for first, last, exempt in case.resident:
         for record in nominal.rows:
-            lost = [segment for segment, entry in enumerate(record.segments) if not entry.resident]
+            lost = [segment for segment, entry in enumerate(record.segments)
+                    if not entry.resident and segment not in exempt]
             if first <= record.start <= last and lost:
                 raise CaseError(f"{case.name}: row {record.run_row} has segments {lost} not resident")
     for index, access in enumerate(stimulus.accesses):
@@ -937,14 +938,25 @@ def case_lost_segment():
     # coast on their state, and every segment stays resident in all 40 rows.
     image = value_noise(1505, 46, 70)
     static_run(case, image, 4, 40, (-0.6, 0.5), None, noise=0)
+
+    # Run 5, again at the reset values, is scene 132 of make edge-scenes at
+    # W = 7: value noise of contrast 35 drawn 2,080 pixels wide, whose pixels
+    # 16 to 2,063 are the reference, seen at -1.42 pixels and +0.39 rows with
+    # the texture continuing past both edges. Segment 0 sees the web left of
+    # the reference, where its window reads zero words, so it is no source
+    # for re-centring; every other segment stays resident in all 40 rows.
+    image = value_noise(3000 + 200 * 7 + 132, 48, 35, width=hm.ROW_PIXELS + 32)
+    static_run(case, image, 5, 40, (-1.42, 0.39), None, noise=0, offset=16, exempt={0})
     return case
 
 
-def static_run(case, image, number, rows, shift, segments, conf=None, noise=2):
+def static_run(case, image, number, rows, shift, segments, conf=None, noise=2, offset=0, exempt=frozenset()):
     """A later run of a static scene in which only the given segments may be flagged.
 
-    With segments None, every segment must stay resident instead, and any
-    segment may be low confidence or re-centred.
+    With segments None, every segment but the exempt ones must stay resident
+    instead, and any segment may be low confidence or re-centred. With an
+    offset, image is wider than a row: its pixels offset to offset + 2047
+    are the reference, and the camera sees the whole of it.
 
     The words of the earlier run's image that it never took are held until
     this run has started, which discards them while it seeks ref_sof.
@@ -955,12 +967,12 @@ def static_run(case, image, number, rows, shift, segments, conf=None, noise=2):
     for index in untaken:
         _, sol, sof, data = case.reference[index]
         case.reference[index] = (edge + WRITE_SETTLE, sol, sof, data)
-    case.image(image, edge + WRITE_SETTLE)
+    case.image([line[offset:offset + hm.ROW_PIXELS] for line in image], edge + WRITE_SETTLE)
     first = edge + WRITE_SETTLE + len(untaken) + 700
     starts = [first + ROW_PERIOD * k for k in range(rows)]
-    last = rows_at(case, image, starts, steady(shift[0], 0.0, shift[1], 0.0), noise=noise)
+    last = rows_at(case, image, starts, steady(shift[0], 0.0, shift[1], 0.0), noise=noise, offset=offset)
     if segments is None:
-        case.resident.append((first, starts[-1]))
+        case.resident.append((first, starts[-1], exempt))
     else:
         case.structureless.append((first, starts[-1], segments))
     finish(case, last + hm.LATENCY, [
