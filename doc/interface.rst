@@ -192,7 +192,7 @@ cycle later, when ``ref_ready`` rises, RUN[10] is set, and ``base`` and
 or one that transfers at that edge, becomes word 0 of row 0.
 
 A row whose last word transfers at edge ``e`` is resident for a residency
-check at cycle ``e + 2`` or later. ``base`` changes at cycle 538 of each
+check at cycle ``e + 2`` or later. ``base`` changes at cycle 539 of each
 processed camera row, and ``ref_ready`` follows it in the same cycle.
 
 Output streams

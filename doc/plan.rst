@@ -493,7 +493,8 @@ during cycle ``t``, loaded at edge ``t``.
    * - field store write of ``s``
      - ``8 s + 35``
    * - retirement (``base`` update)
-     - cycle 538 of the row
+     - cycle 539 of the row (the row sum is formed in cycle 537, from the
+       places stored at the end of segment 63's update)
    * - aligned word of beat ``b`` on the ports
      - ``b + L - 1``, sampled downstream at edge ``b + L`` (``L = 44``)
    * - segment word of ``s`` on the ports

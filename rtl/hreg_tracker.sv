@@ -866,8 +866,9 @@ module hreg_tracker (
   end
 
   // RETIREMENT
-  // The centre is taken from the y drift product beside its saturation, so
-  // segment 63's retirement is ready at cycle 537 and base moves at 538.
+  // The centre is taken from the y drift product beside its saturation.
+  // Segment 63's places are stored at the end of cycle 536, its retirement
+  // is ready at cycle 538 and base moves at 539.
   logic signed [7:0] retire_drift;
   logic signed [9:0] retire_centre;
 
@@ -919,69 +920,44 @@ module hreg_tracker (
     end
   end
 
-  // The row that the stripe keeps: the row index plus next_all with fewer
-  // than four places filled, else plus the new fourth place, one row less
-  // when next_all lies below it. The fourth place is least[2], the new
-  // centre or least[3], and next_all the new centre or least_all, so every
-  // sum and every comparison is formed from registers side by side and the
-  // comparisons only select among the sums.
-  logic               take_centre;        // next_all is the new centre
-  logic               full;               // four places filled after this segment
-  logic               fourth_shift;       // the fourth place takes least[2]
-  logic               fourth_centre;      // the fourth place takes the new centre
-  logic               all_lower;          // next_all < the new fourth place
-  logic signed [17:0] row_wide;
-  logic signed [17:0] sum_centre [2];     // index 1: one row less
-  logic signed [17:0] sum_all;
-  logic signed [17:0] sum_second [2];
-  logic signed [17:0] sum_third [2];
-  logic signed [17:0] need;
-
-  assign row_wide = $signed({2'b00, row_index});
-
-  always_comb begin
-    take_centre = n_zero || retire_centre < least_all;
-    full = count_before == 3'd4 || (eligible && count_before == 3'd3);
-    fourth_shift = eligible && below[2];
-    fourth_centre = eligible && !below[2] && below[3];
-    for (int less = 0; less < 2; less++) begin
-      sum_centre[less] = row_wide + 18'(retire_centre) - 18'(less);
-      sum_second[less] = row_wide + 18'(least[2]) - 18'(less);
-      sum_third[less] = row_wide + 18'(least[3]) - 18'(less);
-    end
-    sum_all = row_wide + 18'(least_all);
-    if (take_centre) begin
-      all_lower = fourth_shift ? (retire_centre < least[2])
-                : fourth_centre ? 1'b0 : (retire_centre < least[3]);
-    end else begin
-      all_lower = fourth_shift ? (least_all < least[2])
-                : fourth_centre ? (least_all < retire_centre) : (least_all < least[3]);
-    end
-    if (!full) begin
-      need = take_centre ? sum_centre[0] : sum_all;
-    end else if (fourth_shift) begin
-      need = sum_second[all_lower];
-    end else if (fourth_centre) begin
-      need = sum_centre[all_lower];
-    end else begin
-      need = sum_third[all_lower];
-    end
-  end
-
   always_ff @(posedge step_clk[STEP_OUTPUT]) begin
     least_all <= next_all;
     least <= next_least;
     least_count <= next_count;
-    if (n_segment == 6'd63) begin
+  end
+
+  // The row that the stripe keeps is formed in the cycle after segment 63's
+  // places are stored, from those registers: the row index plus least_all
+  // with fewer than four places filled, else plus the fourth place, one row
+  // less when least_all lies below it.
+  logic               retire_step;        // the cycle after segment 63's output step
+  logic signed [9:0]  need_offset;
+  logic signed [17:0] need;
+
+  always_comb begin
+    if (least_count != 3'd4) begin
+      need_offset = least_all;
+    end else if (least_all < least[3]) begin
+      need_offset = least[3] - 10'sd1;
+    end else begin
+      need_offset = least[3];
+    end
+    need = $signed({2'b00, row_index}) + 18'(need_offset);
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_step) begin
       retire_row <= need[17] ? 16'd0 : need[15:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      retire_step <= 1'b0;
       retire_valid <= 1'b0;
     end else begin
-      retire_valid <= step[STEP_OUTPUT] && n_segment == 6'd63;
+      retire_step <= step[STEP_OUTPUT] && n_segment == 6'd63;
+      retire_valid <= retire_step;
     end
   end
 
