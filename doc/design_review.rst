@@ -140,10 +140,12 @@ it. Bench runs are named by their ``+case=`` argument.
      - ``lost_segment`` (run 1 a dark margin, run 2 a grey margin and a band
        of vertical lines, run 3 a segment at the edge of a band, run 4 a
        static scene on value noise of contrast 70 at +0.5 row over 40 rows,
-       the last three at the reset values; the case generator rejects a
-       case in which a segment clear of the band is flagged in runs 2 and 3,
-       or any segment is not resident in run 4, and rejects it under the
-       model of c7155ec). ``make band-scenes``: 150 random band scenes at
+       run 5 value noise of contrast 35 at -1.42 pixels and +0.39 rows with
+       the texture continued past the reference's edges, the last four at
+       the reset values; the case generator rejects a case in which a
+       segment clear of the band is flagged in runs 2 and 3, or any segment
+       is not resident in run 4, or any but segment 0 in run 5, and rejects
+       run 4 under the model of c7155ec). ``make band-scenes``: 150 random band scenes at
        each of W = 7 and 13, none loses the field. ``make knot-scenes``: 200
        random value-noise scenes at each of W = 7 and 13 (150 static, 50
        drifting half a row per row), none loses a segment; the model of
