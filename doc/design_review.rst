@@ -209,8 +209,8 @@ it. Bench runs are named by their ``+case=`` argument.
        (9e11291).
    * - 16
      - The requirements give about 31,000 placed cells. W = 7, the smallest
-       accepted width, synthesizes 59,670 logic cells flat (0b5ed82), and
-       its layout of 0b5ed82 places 94,189 cells, fill cells left out.
+       accepted width, synthesizes 60,015 logic cells flat (607e649), and
+       its layout of 607e649 places 93,767 cells, fill cells left out.
      - serious
      - Not met. The window store and the SAD array keep three window rows a
        segment in flip-flops and compute all 3 x W SADs in one pass, which

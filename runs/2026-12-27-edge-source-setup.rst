@@ -132,3 +132,85 @@ registers alone. ``base`` and ``ref_ready`` move at cycle 539 instead of
 538; nothing else in the cycle plan moves. Its synthesis: 116,468 cells,
 6,658 um2 more logic than 848eed7, a predicted 56.93% at global placement
 (the same sum gave 57.28% for 4dc07dc, as measured).
+
+Layout of 607e649
+-----------------
+
+The main level was laid out with the flow as it stands in a fresh clone
+with an empty ``build/``: ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``,
+started at 607e649 on 2026-12-28 at 00:04 UTC. It runs the flow to GDS and
+the feed points, then sign-off of the main level with the kit-update ECO
+built beside it, the main level's own checks, and sign-off and own checks
+of the ECO level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 1:09
+     - 116,468 cells with ABC's buffers (0b5ed82: 115,799)
+   * - floorplan
+     - 1:25
+     -
+   * - global placement (3_3)
+     - 36:37
+     - utilization 56.94 % (target 56 % +/- 1 %)
+   * - placement repair, detailed placement (3_4, 3_5)
+     - 10:01
+     - 86,978 cells, band density 54.81 %, setup +0.162 ns on the placement
+       estimate (0b5ed82: -0.562 ns); ``retire_row`` +0.585 ns and the
+       ``ref_valid`` paths +1.19 ns or better (an OpenROAD session on
+       ``3_5_place_dp.odb``)
+   * - clock tree (4_1)
+     - 13:44
+     -
+   * - global route (5_1)
+     - 13:56
+     - setup -0.530 ns before the stage's repair (``retire_row[12]``,
+       ``u_peak_fit.best_two``, ``u_sad_array``, ``ref_ready`` among 171
+       endpoints), +0.052 ns after it; hold +0.050 ns (0b5ed82: -0.54 ns
+       after the repair)
+   * - detailed route and routed ECO stage (5_2)
+     - 1:33:26
+     - no DRC marker; no failing setup or hold endpoint at the slow or the
+       fast corner on the extracted parasitics before the routed ECO stage
+       or after it; the stage sized three buffers up for slew and load (two
+       of them on SRAM data inputs) and put a buffer beside
+       ``u_bank_array.win_row1[25]``, whose output slew was over its limit
+       with no stronger drive
+
+Main level, huallaga_reg
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/huallaga_reg.toml -j 14 --record`` ends in ``SIGNOFF
+OPEN huallaga_reg (not signed off): 28 passed; open: size``.
+
+- slack: 39 of 39 items pass. Setup at the slow corner in func ``0.062597
+  ns (at least 0), u_tracker.pred_v[8]$_DFFE_PP_/Q to
+  u_bank_array.pin_enable[0]$_DFF_PN0_/D``; hold at the fast corner
+  ``0.050189 ns``, from ``u_sad_array.beat_delay[4][5]`` to
+  ``u_sad_array.sad[18][8]``; output setup to ``ref_ready`` +0.323 ns;
+  recovery +2.35 ns. 76,248 endpoints timed.
+- size: ``60015 cells (at most 46500), buffers and ties aside; 31000
+  planned`` (open; ``signoff/pending``).
+- power 138.6 mW on ``case=workload`` at the typical corner, 100 % of 292,952
+  pins annotated; static IR drop 0.094 % (VDD) and 0.093 % (VSS).
+- DRC: 590 KLayout rules, clean; the kit's extra rules and density were
+  not run (``[decks] extra_rules = false``). LVS: 482,584 instances, 94,278
+  nets and 301 ports compared, no open, short or port fault.
+
+Own checks on the main level (the sign-off target's steps): scan shift
+through all eight chains (2,030 or 2,031 flip-flops on ``clk``, 80 on
+``reg_clk``) and the reset simulation (13 control outputs known in all 610
+cycles) pass, and the bad-input runs of those checks fail as they must.
+``make figures``: utilization 63.90 %, band density 59.78 %, ``clk`` skew
+202 ps at the slow corner (fails, at most 150 ps; 0b5ed82: 162 ps), SRAM
+clock advance 0.768 ns, ``reg_clk`` skew 33 ps, 3,403 ``a21oi_1`` to
+replace for the kit update, 93,767 instances with fill cells left out.
+
+Pictures: ``runs/2026-12-28-main-607e649-routed.png`` (``make
+layout-image``) and ``runs/2026-12-28-main-607e649-clock-tree.png`` (``make
+clock-picture``).

@@ -76,3 +76,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-27-value-noise-tracking,detailed placement (main level),-0.562,-1.309,,,,
 2026-12-27-value-noise-tracking,global route (main level; after the stage's repair),-0.54,-8.81,,0,,
 2026-12-27-value-noise-tracking,sign-off (main level),-0.111,-0.331,0.052,,0,
+2026-12-27-edge-source-setup,detailed placement (4dc07dc; stopped for its utilization of 57.28 %),-0.012,-0.019,,,,
+2026-12-27-edge-source-setup,detailed placement (607e649; main level),0.162,0.000,,,,
+2026-12-27-edge-source-setup,global route (607e649; main level; after the stage's repair),0.052,,0.050,0,,
+2026-12-27-edge-source-setup,sign-off (607e649; main level),0.063,0.000,0.050,,0,1727325
