@@ -114,7 +114,7 @@ counterexample on a copy with one select broken. Its layout reached
 detailed placement with setup -0.012 ns (on ``u_cam_in``), ``retire_row``
 +0.462 ns and the ``ref_valid`` paths +1.2 ns or better on the placement
 estimate (an OpenROAD session on ``3_5_place_dp.odb``). But its synthesis
-grew: 118,347 cells against 115,809 for 0b5ed82, and 20,833 um2 more logic
+grew: 118,337 cells against 115,799 for 0b5ed82, and 20,833 um2 more logic
 besides buffers, as ABC's area script upsized about ten thousand cells
 across the block (``nand2_2`` 119 to 1,509, ``buf_8`` 562 to 6,470).
 Utilization at global placement was 57.28% against the target of 56% +/-
@@ -129,7 +129,7 @@ one with three sums, so 607e649 keeps the former arithmetic and moves it a
 cycle later instead: the places are stored at segment 63's output step as
 for every segment, and in the next cycle the row is formed from those
 registers alone. ``base`` and ``ref_ready`` move at cycle 539 instead of
-538; nothing else in the cycle plan moves. Its synthesis: 116,468 cells,
+538; nothing else in the cycle plan moves. Its synthesis: 116,458 cells,
 6,658 um2 more logic than 848eed7, a predicted 56.93% at global placement
 (the same sum gave 57.28% for 4dc07dc, as measured).
 
@@ -151,7 +151,7 @@ of the ECO level.
      - Result
    * - synthesis
      - 1:09
-     - 116,468 cells with ABC's buffers (0b5ed82: 115,799)
+     - 116,458 cells with ABC's buffers (0b5ed82: 115,799)
    * - floorplan
      - 1:25
      -
@@ -214,3 +214,30 @@ replace for the kit update, 93,767 instances with fill cells left out.
 Pictures: ``runs/2026-12-28-main-607e649-routed.png`` (``make
 layout-image``) and ``runs/2026-12-28-main-607e649-clock-tree.png`` (``make
 clock-picture``).
+
+Kit-update ECO, huallaga_reg_eco
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` at 7 threads beside the main level's sign-off: before its
+repair the heavier wires left setup at -0.186 ns on 4 endpoints at the slow
+corner, -0.023 ns on 2 after the first round, and none after the second.
+``eco_changes.txt``: 12 added, 3,414 resized (3.65 % of 93,767 instances),
+2,209 moved (2.36 %), no banned instance left, no macro or port moved.
+
+``signoff run signoff/huallaga_reg_eco.toml -j 14 --record`` ends in
+``SIGNOFF OPEN huallaga_reg_eco (not signed off): 29 passed; open: size``.
+Setup +0.031 ns at the slow corner in func
+(``u_tracker.row_is_first`` to ``u_tracker.axis_state[1].n_pos_q[0]``), hold
++0.051 ns at the fast corner; frozen passes (no port, pin, logic or outline
+change); power 141.1 mW; static IR drop 0.103 % (VDD); DRC (590 rules)
+and LVS (477,704 instances) clean.
+
+Own checks on the ECO level: scan shift and reset simulation pass, no
+banned cell; ``make figures``: band density 60.52 %, ``clk`` skew 200 ps
+(fails), SRAM clock advance 0.768 ns. ``make signoff`` therefore exits with
+an error on both levels' figures, as on every layout since the skew target
+was set.
+
+Hand-off views: ``make handoff LEVEL=huallaga_reg`` passes (6 min); worst
+port slack at the typical corner -0.1116 ns flat and -0.1113 ns on the
+model, hold -1.3511 ns both. It was not run on the ECO level.

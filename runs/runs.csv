@@ -80,3 +80,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-27-edge-source-setup,detailed placement (607e649; main level),0.162,0.000,,,,
 2026-12-27-edge-source-setup,global route (607e649; main level; after the stage's repair),0.052,,0.050,0,,
 2026-12-27-edge-source-setup,sign-off (607e649; main level),0.063,0.000,0.050,,0,1727325
+2026-12-27-edge-source-setup,sign-off (607e649; ECO level),0.031,0.000,0.051,,0,
