@@ -235,8 +235,7 @@ and LVS (477,704 instances) clean.
 Own checks on the ECO level: scan shift and reset simulation pass, no
 banned cell; ``make figures``: band density 60.52 %, ``clk`` skew 200 ps
 (fails), SRAM clock advance 0.768 ns. ``make signoff`` therefore exits with
-an error on both levels' figures, as on every layout since the skew target
-was set.
+an error, on both levels' figures alone.
 
 Hand-off views: ``make handoff LEVEL=huallaga_reg`` passes (6 min); worst
 port slack at the typical corner -0.1116 ns flat and -0.1113 ns on the
