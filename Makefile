@@ -33,7 +33,7 @@ CHECK_FLOORPLAN_ARGS = --config flow/config.mk --plan $(OBJECTS)/floorplan.json 
 
 .PHONY: synth floorplan-plan floorplan place place-report place-image layout-image unit-image pin-table
 .PHONY: cts grt route gds signoff
-.PHONY: feed-points scan-sim reset-sim figures check-bad-inputs
+.PHONY: feed-points scan-sim reset-sim figures antenna test-antenna-check check-bad-inputs
 .PHONY: ci ci-flow flow-checks early check-floorplan test-check-floorplan clean-flow
 .PHONY: test model-test cases-check band-scenes knot-scenes edge-scenes unit-regs bench
 .PHONY: kit test-banned-cells eco
@@ -126,6 +126,27 @@ figures:
 	python3 scripts/figures.py --odb $(RESULTS)/6_final.odb --floorplan $(OBJECTS)/floorplan.json \
 	  --out $(REPORTS) --threads $(NUM_CORES)
 
+# ANTENNAS
+# The kit's antenna rules read strictly on the final GDS, with the gates and
+# metal inside the SRAMs (scripts/antenna_check.py): a diode or driver protects a
+# gate only from the metal that joins it. Sign-off's DRC runs the kit's own
+# deck, which takes a gate as protected once anything joins it on any metal.
+# About half an hour on one level.
+ANTENNA_THREADS ?= 4
+antenna:
+	python3 scripts/antenna_check.py --gds $(RESULTS)/6_final.gds --top huallaga_reg --odb $(RESULTS)/6_final.odb \
+	  --work build/checks/$(VARIANT)/antenna --threads $(ANTENNA_THREADS)
+
+# The antenna check must reject a gate under 150 um2 of Metal1 with no diode,
+# and pass the same gate with a diode joined on Metal1.
+test-antenna-check:
+	python3 scripts/antenna_check.py --sample build/checks/antenna-sample
+	! python3 scripts/antenna_check.py --gds build/checks/antenna-sample/bad.gds --top antenna_sample \
+	  --work build/checks/antenna-sample/bad > build/checks/antenna-sample/bad.log
+	grep 'antenna: gate (0.500, 1.000): 371.2 against 200, above it from Metal1 (over)' build/checks/antenna-sample/bad.log
+	python3 scripts/antenna_check.py --gds build/checks/antenna-sample/good.gds --top antenna_sample \
+	  --work build/checks/antenna-sample/good
+
 # CLOCK BREAKDOWN
 # CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST name the extracted parasitics of each
 # corner. Without them the arrivals are timed on the placement estimate.
@@ -206,7 +227,7 @@ eco: kit
 test-banned-cells: kit
 	eco/banned_cells_bad.sh $(RESULTS)/6_final.v $(KIT)
 
-check-bad-inputs: test-banned-cells
+check-bad-inputs: test-banned-cells test-antenna-check
 	scripts/scan_shift_bad.sh $(RESULTS)/6_final.v
 	scripts/reset_xcheck_bad.sh $(RESULTS)/6_final.v
 	mkdir -p build/figures-bad
@@ -226,6 +247,7 @@ SIGNOFF_JOBS ?= $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 signoff: feed-points
 	mkdir -p build/logs
 	$(MAKE) --no-print-directory eco NUM_CORES=$(SIGNOFF_JOBS) > build/logs/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory antenna > build/logs/antenna.log 2>&1 & antenna=$$!; \
 	status=0; \
 	$(SIGNOFF) run signoff/huallaga_reg.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim reset-sim figures check-bad-inputs; do \
@@ -233,10 +255,15 @@ signoff: feed-points
 	done; \
 	wait $$eco || { echo "eco: FAIL"; status=1; }; \
 	echo "ECO level (build/logs/eco.log):"; cat build/logs/eco.log; \
+	$(MAKE) --no-print-directory antenna VARIANT=$(ECO_VARIANT) > build/logs/antenna_eco.log 2>&1 & antenna_eco=$$!; \
 	$(SIGNOFF) run signoff/huallaga_reg_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim reset-sim figures; do \
 	  $(MAKE) --no-print-directory $$check VARIANT=$(ECO_VARIANT) || { echo "$$check (eco): FAIL"; status=1; }; \
 	done; \
+	wait $$antenna || { echo "antenna: FAIL"; status=1; }; \
+	echo "Antennas, main level (build/logs/antenna.log):"; cat build/logs/antenna.log; \
+	wait $$antenna_eco || { echo "antenna (eco): FAIL"; status=1; }; \
+	echo "Antennas, ECO level (build/logs/antenna_eco.log):"; cat build/logs/antenna_eco.log; \
 	exit $$status
 
 # VERIFICATION
@@ -286,7 +313,7 @@ edge-scenes:
 	python3 model/knot_scenes.py --continued --width 13 --scenes 150 --drift-scenes 50 --jobs $(NUM_CORES) >> build/edge-scenes.log
 	cat build/edge-scenes.log
 
-test: model-test cases-check band-scenes knot-scenes edge-scenes unit-regs bench
+test: model-test cases-check band-scenes knot-scenes edge-scenes unit-regs test-antenna-check bench
 
 # CI
 ci: test ci-flow

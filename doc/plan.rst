@@ -871,3 +871,25 @@ stripes cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 TopMetal2 straps cross the block's TopMetal1 stripes every 151.2 um. These
 crossings are the block's supply points, and the static IR drop at them is
 held to 3% per rail. Signals route on Metal1 to Metal5.
+
+Antennas
+--------
+
+The kit's antenna rules count the gates and the metal inside each SRAM. The
+router's antenna check sees an SRAM only through its abstract, and the kit's
+antenna deck takes a gate as protected once a diode or driver joins its net on
+any metal. A net into an SRAM pin that climbs to Metal4 or Metal5 before it
+meets its driver can therefore break the rules in the GDS while both of those
+checks pass. Before global routing, the flow places an ``sg13g2_antennanp``
+diode beside every SRAM input that logic drives, just outside the hard
+keep-out along the pin edge, and beside every gate input that an SRAM output
+drives (``flow/macro_diodes.tcl``). The router then joins each such gate to a
+diode on the lowest metal, whichever way the net is routed. An SRAM input held
+by a tie cell gets none: its driver is the tie cell beside the pin, joined on
+Metal1. The router's own antenna repair still runs after detailed routing.
+
+``make antenna`` measures the final GDS of a level with a strict reading of
+the kit's deck (``scripts/antenna_check.py``): a diode or driver protects a
+gate only from the metal that joins it, and the limit of 200 without a diode
+applies throughout. Under that reading a ratio up to 220 may stand; any
+ratio above 220, or a marker of another antenna rule, fails. ``make signoff`` runs it on both levels.

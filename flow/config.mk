@@ -76,7 +76,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MAKE_TRACKS = $(HREG_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(HREG_ROOT)/flow/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(HREG_ROOT)/flow/route_detours.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HREG_ROOT)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HREG_ROOT)/flow/clock_report.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Setup and hold are repaired once more on the routed database with the
