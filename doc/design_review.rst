@@ -7,9 +7,10 @@ changes; budgets). A second review of the plan added five cases. Findings 1
 to 13 each come with a failing case that was worked through the plan by
 hand, and finding 14 came up while the long bench case was written. Later
 findings (15 to 17) came from a read of the landed design and its sign-off
-reports, and 18 to 20 from a read of release 1.0. Each row gives the fix
-that the design now carries and the bench run, flow run or check that covers
-it. Bench runs are named by their ``+case=`` argument.
+reports, 18 to 20 from a read of release 1.0, and 21 from a strict
+reading of the kit's antenna rules on the GDS of the layout of 607e649.
+Each row gives the fix that the design now carries and the bench run, flow
+run or check that covers it. Bench runs are named by their ``+case=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +211,8 @@ it. Bench runs are named by their ``+case=`` argument.
    * - 16
      - The requirements give about 31,000 placed cells. W = 7, the smallest
        accepted width, synthesizes 60,015 logic cells flat (607e649), and
-       its layout of 607e649 places 93,767 cells, fill cells left out.
+       its layout of 8607aca places 95,097 cells, fill cells left out
+       (1,344 of them the diodes at the SRAMs).
      - serious
      - Not met. The window store and the SAD array keep three window rows a
        segment in flip-flops and compute all 3 x W SADs in one pass, which
@@ -272,3 +274,18 @@ it. Bench runs are named by their ``+case=`` argument.
      - The picture of ``4_cts.odb`` of the clean build of 219df69 of
        2026-12-25 in the README, looked at: each unit of more than 100
        cells can be found by its colour.
+   * - 21
+     - The kit's antenna rules count the gates and metal inside each SRAM.
+       The router's check sees them only through the macro's abstract, and
+       the kit's deck takes a gate as protected once its driver joins it on
+       any metal. On both levels of the layout of 607e649, the field store's
+       ``A_ADDR[4]`` and ``A_ADDR[0]`` reached cumulative ratios of 256 and
+       230 on Metal4 against 200 under a reading in which a driver protects a
+       gate only from the metal that joins it.
+     - serious
+     - A diode beside every SRAM input that logic drives and beside every
+       gate that an SRAM output drives, placed before global routing
+       (``flow/macro_diodes.tcl``; plan, Antennas). ``make antenna`` runs the
+       strict reading on each level's GDS in ``make signoff``.
+     - ``make antenna`` on both levels (README, Status);
+       ``make test-antenna-check``

@@ -515,8 +515,9 @@ Size
 
 The requirements give about 31,000 placed cells. The block misses that
 figure by about three times at W = 7, the smallest width they accept: the
-flow synthesizes 60,015 logic cells (607e649), and its layout of 607e649
-places 93,767 cells, fill cells left out. The size follows from the architecture.
+flow synthesizes 60,015 logic cells (607e649), and its layout of 8607aca
+places 95,097 cells, fill cells left out (1,344 of them the diodes at the
+SRAMs; see Antennas). The size follows from the architecture.
 Every segment keeps its three window rows in flip-flops and computes all
 3 x W SADs in one pass, so the window store and the SAD array alone come to
 28,338 cells and 9,695 flip-flops in the table below. Scan, tie cells and

@@ -81,3 +81,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-27-edge-source-setup,global route (607e649; main level; after the stage's repair),0.052,,0.050,0,,
 2026-12-27-edge-source-setup,sign-off (607e649; main level),0.063,0.000,0.050,,0,1727325
 2026-12-27-edge-source-setup,sign-off (607e649; ECO level),0.031,0.000,0.051,,0,
+2026-12-28-macro-diodes,global route (8607aca; main level; after the stage's repair),0.048,,,0,,
+2026-12-28-macro-diodes,sign-off (8607aca; main level),0.057,0.000,0.050,,0,1734942
+2026-12-28-macro-diodes,sign-off (8607aca; ECO level),0.022,0.000,0.054,,0,
